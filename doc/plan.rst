@@ -112,8 +112,8 @@ product from column ``K`` upwards with ``G`` guard columns:
 Because ``C >= D`` and ``C < 2^K``, the result lies in ``(x - 1, x + 1)`` for the
 exact ``x = a b / 2^K``, so it is faithfully rounded. ``C < 2^K`` holds when
 ``(K - G) < 2^G`` roughly; every instance below uses ``G = 4`` and
-``K <= 17``, where ``D / 2^(K-G)`` is at most 13 and ``C`` is at most
-``14 * 2^(K-4) < 2^K``.
+``K <= 17``, where ``D / 2^(K-G)`` is at most 12.0001 and ``C`` is at most
+``13 * 2^(K-4) < 2^K``.
 
 Signed operands are taken in offset form. A signed ``a`` of ``na`` bits becomes
 ``a_u = a + 2^(na-1)`` (its sign bit inverted), and the exact correction
@@ -260,8 +260,10 @@ sample from placing the long arm's cycle count. ``STATUS.FADE_M`` is then
 set.
 
 Supported range. ``|U_s r_ms r_lm|`` must stay below 2^14 long turns over the
-sweep. ``STATUS.AXIS_RANGE`` is set by a sample whose full (unwrapped) product
-``A_s`` or ``B_s`` lies outside ``[-2^30, 2^30)`` before it is kept to 32 bits.
+sweep. ``STATUS.AXIS_RANGE`` is set by a sample whose truncated product ``A_s``
+or ``B_s``, taken before it wraps to 32 bits, lies outside
+``[-2^30, 2^30)``. ``C_m`` is not checked, because ``R_m`` stays within a
+turn of ``A_s``.
 Inside the range every result is exact to the model; beyond it the model and
 the RTL agree bit for bit, but the axis wraps.
 
@@ -298,9 +300,11 @@ and ``b_c = min(b, 2^20 - 1)`` (Q4.16). The supported ratio range is 1.0 to
   (Q1.16). When ``S = 0``, ``w_s = w_m = 0``.
 * W8: the weights are registered for the combiner.
 
-``y1`` never exceeds ``1 / x``, because a Newton step for the reciprocal
-approaches it from below and the truncations only lower it further, so both
-weights stay within [0, 1.0] and their sum within one unit of 1.0.
+A Newton step for the reciprocal approaches ``1 / x`` from below, but a
+faithfully rounded product can round up, so ``y1`` can exceed ``1 / x`` by a
+unit. The largest ``y1`` is 65,535, each weight fits 17 bits, and the sum of
+the weights lies within four units of 1.0 (the model checks this over every
+``x``).
 
 Combiner
 ~~~~~~~~

@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was found later by
+reading the plan. Each case below held for the plan as first written. The
+table gives the fix that went into the specification and the test or run that
+covers it. Tests are runs of the top-level testbench (``+test=NAME``), checks
+in the reference model (model/check_model.py), or implementation runs recorded
+under runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Resolution used CORDIC fractions with no common origin. With
+       ``r_ms = 6.25`` and start phases 0.300 and 0.375 the rounding argument
+       sat at 13.50, so the axis jumped by whole turns between samples.
+     - Every accumulator starts at 0 at sample 0 and the retrace difference is
+       never taken; rounding uses the sample-0-referenced phases.
+     - ``phases``: random start phases of every arm near 0.5, exact to the
+       model, no slip against the true phase in the model check.
+   * - R2
+     - serious
+     - Stages gated on ``adc_valid`` froze through the retrace, so the last
+       phase word was written about 86 cycles late, or never after a pause.
+     - Each stage carries its sample's valid bit and is gated by it. The
+       latency is 22 cycles whatever ``adc_valid`` does.
+     - ``latency``: frame after the last sample with ``adc_valid`` low through
+       the retrace and through a long pause.
+   * - R3
+     - serious
+     - Start-up, lead-in, 1,024 outputs and the tail took about 1,095 cycles
+       against 1,088 between sweeps, so every second sweep was discarded.
+     - The walk releases its bank after its last read and the tail drains into
+       the next frame. The interface specification gives the frame budget, the
+       ``GRID_OFFSET`` limit and the tolerated ``fft_ready`` stall.
+     - ``workload`` at the largest ``GRID_OFFSET``, ``dropped_sweeps`` 0;
+       ``errors``: overrun one cycle past the tolerated stall.
+   * - R4
+     - serious
+     - ``rst_n`` cleared the AXI slave and stopped its clock in the middle of a
+       read, so the SoC's master waited for R forever.
+     - ``rst_n`` resets the core and the divider only. The AXI domain keeps its
+       state, and ``s_axi_aresetn`` stays asserted for 4 ``s_axi_aclk`` edges
+       after ``rst_n`` at power-up.
+     - ``resets``: ``rst_n`` in every phase of an AXI read and write, both
+       resets in the stated sequence, an access in the first cycle after each.
+   * - R5
+     - serious
+     - A Q12.20 axis overflowed inside the stated ratio and arm ranges.
+     - The axis is signed Q16.16 in long turns, the supported range is
+       ``|U_s r_ms r_lm| < 2^14`` and ``AXIS_RANGE`` reports a sweep beyond it.
+     - ``range``: one sweep at the top of the range (exact) and one beyond it
+       (bit set).
+   * - R6
+     - serious
+     - 31,000 instances did not fit the planned 0.6 mm2, and the fixed west
+       strip would have run at 65 to 78% density.
+     - Size recounted; the west end of the macro rows is set from the write
+       side's measured area; the first synthesis sets ``TAPS``.
+     - First synthesis and placement: cell count and area by unit, density
+       map (runs/).
+   * - R7
+     - minor
+     - SRAM input hold at real clock slew is 0.94 to 1.38 ns at the slow
+       corner, so a fix sized at the fast corner leaves slow misses.
+     - Hold delay sized from the tables at the real slew, repaired at slow and
+       fast.
+     - Sign-off hold at both corners on every SRAM input.
+   * - R8
+     - minor
+     - A one-bit-per-stage divider made the weight path 20 cycles and the total
+       34.
+     - Table seed and one Newton step.
+     - ``latency``: 22 cycles measured.
+   * - R9
+     - minor
+     - "First to last word" was 1,023 cycles at one word per cycle, so the bar
+       of 1,024 was ambiguous.
+     - ``frame_cycles`` is last minus first plus one.
+     - ``workload``.
+   * - R10
+     - minor
+     - One-cycle core events sampled by ``clk_axi`` flops were lost on every
+       second phase.
+     - Status bits and counters live in the ``clk`` domain; clears act once on
+       the rising edge of a one-``clk_axi``-cycle request.
+     - ``errors`` and ``regs``: events on both ``clk`` phases counted exactly.
+   * - R11
+     - minor
+     - Normalized weights with about 16-bit error times a 512-turn phase gave
+       0.03 turn of axis jitter.
+     - The combiner weights only the differences between arms.
+     - Model check: axis error against double precision.
+   * - R12
+     - minor
+     - ``s_axi_aresetn`` just before a sweep start cleared configuration flops
+       inside the core's setup window.
+     - Configuration registers take a synchronous reset from the AXI
+       synchronizer's output.
+     - ``resets``: ``s_axi_aresetn`` at every cycle around a sweep start; the
+       latched configuration is all old or all default.
+   * - R13
+     - minor
+     - A zero-magnitude short-arm sample gave a phase of 0 and a permanent
+       one-turn slip.
+     - Below ``MAG_MIN`` the short arm repeats its previous step, with a
+       sticky bit.
+     - ``fades``: zeroed short samples, exact to the model, ``FADE_S`` set.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - After one faded short sample, the next difference was taken from the
+       faded sample's phase, so the axis stayed 0.35 turn low for the rest of
+       the sweep and the cycle counts went wrong.
+     - While faded, the stored previous phase also advances by the repeated
+       step, so the next good sample is differenced against the extrapolated
+       phase.
+     - ``fades``: one faded short sample at 0.10 turn per sample, axis
+       recovers at the next sample, exact to the model.
+   * - S2
+     - serious
+     - An asynchronous ``rst_n`` could clear the divider's enable just as the
+       gate's latch closed, giving a runt pulse on ``s_axi_aclk``, and could
+       clear a counter just before a ``clk_axi`` edge that still passed.
+     - ``rst_n`` is synchronized in assertion too. The divider stops first
+       through its timed enable, and the core reset follows two ``clk``
+       cycles later.
+     - ``resets``: ``s_axi_aclk`` seen at the port shows only whole pulses
+       after ``rst_n`` falls and stops before the core resets.
+   * - S3
+     - serious
+     - A one-cycle frame start was missed by a resampler whose clock was gated
+       on a stall, and a release flop held across a stall freed the next bank
+       at once.
+     - Frame start is a request held until the resampler acknowledges it, and
+       release is one event per frame, both on the free clock.
+     - ``ready``: frame starts and releases while ``fft_ready`` holds the
+       resampler stalled; every later sweep gives its frame.
+   * - S4
+     - serious
+     - A faded sample 0 put every later short-arm phase 0.0625 turn off, so
+       the rounding argument sat at an integer minus 0.5 for the whole sweep.
+     - Any arm below ``MAG_MIN`` at sample 0 discards the sweep with
+       ``START_FADE`` and its counter.
+     - ``fades``: a sweep with a faded sample 0 gives no frame, bit and
+       counter set.
+   * - S5
+     - serious
+     - A faded medium sample 0.4 turn high placed the long arm's cycle count 3
+       turns off, and the small short-arm weight could not pull it back.
+     - A faded medium sample resolves the long arm from ``r_ms r_lm U_s`` and
+       gets zero weight, with ``FADE_M``.
+     - ``fades``: medium fade at ``r_ms = r_lm = 8``, exact to the model, no
+       slip against the true phase in the model check.
