@@ -138,8 +138,10 @@ Input register
 ``lin_adc_in`` registers the 98 input bits. It counts the samples of a sweep:
 
 * ``adc_valid`` with ``adc_sweep_start`` starts a sweep at sample 0, if
-  ``CTRL.ENABLE`` is 1. With ``ENABLE`` at 0 the sweep start is ignored and the
-  write side is idle until a sweep start with ``ENABLE`` at 1.
+  ``CTRL.ENABLE`` is 1. A sweep start with ``ENABLE`` at 0 ends the running
+  sweep as any sweep start does (an incomplete one counts as a short sweep),
+  and the write side stays idle until a sweep start with ``ENABLE`` at 1.
+  ``ENABLE`` falling during a sweep does not stop that sweep.
 * ``adc_valid`` without ``adc_sweep_start`` is sample n + 1 of the running
   sweep, up to sample 1,023.
 * ``adc_sweep_start`` is read only with ``adc_valid``.
@@ -389,7 +391,8 @@ counter.
      - dropped; counted once per sweep
      - ``EXTRA_SAMPLES``
    * - any arm's magnitude below ``MAG_MIN`` at sample 0
-     - the whole sweep is discarded at completion
+     - the bit and the counter act at sample 0; the sweep is discarded at
+       completion
      - ``START_FADE``
    * - sweep complete while the resampler still holds the read bank
      - the sweep is discarded (overrun); the write bank is reused
@@ -398,7 +401,8 @@ counter.
 A weak sample 0 has no earlier difference to repeat, and every later unwrapped
 phase is referenced to it, so a sweep that starts faded is discarded rather
 than resolved against a wrong origin. Valid samples before the first sweep
-start after reset are dropped without a status bit.
+start after reset are dropped without a status bit. The fade and range bits are
+set by every accepted sample, also in a sweep that is later discarded.
 
 Buffers
 -------
