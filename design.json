@@ -1,0 +1,49 @@
+{
+  "top": "mapusa_lin",
+  "files": [
+    "rtl/ihp/lin_sram_512x32.sv",
+    "rtl/ihp/lin_clock_gate.sv",
+    "rtl/ihp/lin_clock_divider.sv",
+    "rtl/ihp/lin_reset_sync.sv",
+    "rtl/lin_mul_trunc.sv",
+    "rtl/lin_reset_seq.sv",
+    "rtl/lin_adc_in.sv",
+    "rtl/lin_cordic.sv",
+    "rtl/lin_unwrap.sv",
+    "rtl/lin_arm.sv",
+    "rtl/lin_resolve.sv",
+    "rtl/lin_weights.sv",
+    "rtl/lin_combine.sv",
+    "rtl/lin_meas_delay.sv",
+    "rtl/lin_buffer.sv",
+    "rtl/lin_prefetch.sv",
+    "rtl/lin_walk.sv",
+    "rtl/lin_frac.sv",
+    "rtl/lin_lagrange.sv",
+    "rtl/lin_interp.sv",
+    "rtl/lin_out_fifo.sv",
+    "rtl/lin_resampler.sv",
+    "rtl/lin_status.sv",
+    "rtl/lin_axi_regs.sv",
+    "rtl/mapusa_lin.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mapusa_lin_tb",
+    "files": ["tb/mapusa_lin_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lin_model.py",
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/ihp/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": 1024},
+  "lineage": {"kind": "own", "documents": []}
+}
