@@ -28,22 +28,68 @@
     "rtl/mapusa_lin.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mapusa_lin_tb",
-    "files": ["tb/mapusa_lin_tb.sv"],
+    "files": [
+      "tb/mapusa_lin_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ready +seed=1",
+      "+test=ready +seed=2",
+      "+test=regs",
+      "+test=fades",
+      "+test=phases",
+      "+test=range",
+      "+test=edges",
+      "+test=errors",
+      "+test=resets",
+      "+test=crossings",
+      "+test=latency"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/lin_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/ihp/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": 1024},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ihp.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": 1024
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -28,22 +28,68 @@
     "rtl/mapusa_lin.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 10.0, "target_ns": 10.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mapusa_lin_tb",
-    "files": ["tb/mapusa_lin_tb.sv"],
+    "files": [
+      "tb/mapusa_lin_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ready +seed=1",
+      "+test=ready +seed=2",
+      "+test=regs",
+      "+test=fades",
+      "+test=phases",
+      "+test=range",
+      "+test=edges",
+      "+test=errors",
+      "+test=resets",
+      "+test=crossings",
+      "+test=latency"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/lin_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/sky130/config.mk", "sdc": ["constraints/sky130/func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": 1024},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sky130.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": 1024
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

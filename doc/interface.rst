@@ -275,7 +275,7 @@ response. Byte enables apply to every writable field.
      - ``IRQ_MASK``
      - RW
      - 0x00000000
-     - [9:0] ``irq`` enables, one for each ``STATUS`` bit
+     - [8:0] ``irq`` enables, one for each ``STATUS`` bit
    * - 0x28
      - ``FRAME_COUNT``
      - RO

@@ -117,7 +117,7 @@ def case_workload(rng, taps):
     cfg = lm.Config(enable=1, r_ms=ratio(4.0), r_lm=ratio(4.0))
     sweeps = [synth_sweep(rng, cfg) for _ in range(4)]
     axes = [lm.sweep(s, cfg)[0] for s, _ in sweeps]
-    cfg.grid_offset, cfg.grid_step = choose_grid(axes, 64, N)
+    cfg.grid_offset, cfg.grid_step = choose_grid(axes, 116, N)
     st = Stream(rng)
     for samples, _ in sweeps:
         st.samples(samples)

@@ -138,7 +138,7 @@ module lin_axi_regs (
   // Synchronous reset only, so every path from these registers into the
   // core is timed. The gate opens for the reset as well as for a write.
   logic        config_clk;
-  logic [9:0]  irq_mask;
+  logic [8:0]  irq_mask;
   logic [31:0] ctrl_next;
   logic [31:0] r_ms_next;
   logic [31:0] r_lm_next;
@@ -162,7 +162,7 @@ module lin_axi_regs (
   assign grid_offset_next = merge(cfg_grid_offset, write_data, write_strb);
   assign grid_step_next = merge(cfg_grid_step, write_data, write_strb);
   assign out_len_next = merge({21'd0, cfg_out_len}, write_data, write_strb);
-  assign irq_mask_next = merge({22'd0, irq_mask}, write_data, write_strb);
+  assign irq_mask_next = merge({23'd0, irq_mask}, write_data, write_strb);
 
   always_ff @(posedge config_clk) begin
     if (!axi_rst_n) begin
@@ -197,7 +197,7 @@ module lin_axi_regs (
         cfg_out_len <= out_len_next[10:0];
       end
       if (write_addr == ADDR_IRQ_MASK) begin
-        irq_mask <= irq_mask_next[9:0];
+        irq_mask <= irq_mask_next[8:0];
       end
     end
   end
@@ -237,7 +237,7 @@ module lin_axi_regs (
       ADDR_GRID_STEP:   read_value = cfg_grid_step;
       ADDR_OUT_LEN:     read_value = {21'd0, cfg_out_len};
       ADDR_STATUS:      read_value = {23'd0, status};
-      ADDR_IRQ_MASK:    read_value = {22'd0, irq_mask};
+      ADDR_IRQ_MASK:    read_value = {23'd0, irq_mask};
       ADDR_FRAME_COUNT: read_value = frame_count;
       ADDR_DISCARDS:    read_value = {cnt_overrun, cnt_short_sweep};
       ADDR_FAULTS:      read_value = {cnt_extra, cnt_start_fade};
@@ -265,7 +265,7 @@ module lin_axi_regs (
     if (!axi_rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= |(status & irq_mask[8:0]);
+      irq <= |(status & irq_mask);
     end
   end
 
