@@ -211,6 +211,43 @@ Each frame is ``L`` words, ``L`` being ``OUT_LEN`` limited to 1 .. 1,024, with
 ``fft_valid`` does not wait for ``fft_ready``. Frames follow each other in
 sweep order, and a discarded sweep gives no frame.
 
+Frame budget
+------------
+
+Back-to-back sweeps complete every 1,088 cycles, and the resampler must
+release its read bank within that time or the next sweep is discarded as an
+overrun. Counted from the swap, a frame of ``L`` words takes
+``S_0 + n_0 + L + s`` cycles up to its release. ``n_0`` is the number of odd
+sample indices ``x >= 3`` with ``P[x] <= GRID_OFFSET`` (the walk skips two
+samples a cycle), and ``s`` counts the cycles in which the walk waits on a
+full output FIFO. The figures were measured on the RTL by the testbench and
+the resampler's unit runs, with each grid step spanning at most two samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``TAPS`` 2 and 3
+     - ``TAPS`` 4 to 6
+   * - start-up ``S_0``
+     - 6 cycles
+     - 7 cycles
+   * - largest lead-in ``n_0`` for ``L = 1,024``
+     - 58 cycles
+     - 57 cycles
+   * - ``GRID_OFFSET`` limit for ``L = 1,024``
+     - below ``P[119]``
+     - below ``P[117]``
+   * - tolerated ``fft_ready`` stall at that limit, one unbroken run
+     - 20 cycles (``TAPS = 2``)
+     - 18 cycles (``TAPS = 4``)
+
+A smaller ``GRID_OFFSET`` or a shorter frame leaves the difference as further
+stall tolerance. The block is built with ``TAPS = 2``. The last sample of a
+sweep on the pins is followed by the first word of its frame 97 cycles later
+at the largest ``GRID_OFFSET`` (22 cycles of write side, the swap, ``S_0``, the
+lead-in and the interpolation pipeline).
+
 Register map
 ------------
 

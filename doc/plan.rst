@@ -541,8 +541,10 @@ needs:
 
 The values of ``S_0``, the largest ``GRID_OFFSET`` that keeps
 ``L = 1,024`` frames free of overruns and the tolerated ``fft_ready`` stall
-are stated in the interface specification, measured on the RTL by the
-testbench.
+are stated in the interface specification under "Frame budget". The
+interpolation pipeline after the walk takes ``10 + TAPS - 1`` cycles (division
+8, Lagrange weights ``TAPS - 1``, interpolation 2), and the output FIFO holds
+32 words.
 
 Clocks and resets
 -----------------

@@ -117,7 +117,9 @@ def case_workload(rng, taps):
     cfg = lm.Config(enable=1, r_ms=ratio(4.0), r_lm=ratio(4.0))
     sweeps = [synth_sweep(rng, cfg) for _ in range(4)]
     axes = [lm.sweep(s, cfg)[0] for s, _ in sweeps]
-    cfg.grid_offset, cfg.grid_step = choose_grid(axes, 116, N)
+    # largest lead-in that fits 1,088 cycles: start-up 6 cycles up to 3 taps, 7 above
+    lead = 118 if taps <= 3 else 116
+    cfg.grid_offset, cfg.grid_step = choose_grid(axes, lead, N)
     st = Stream(rng)
     for samples, _ in sweeps:
         st.samples(samples)
@@ -368,7 +370,7 @@ def write_case(name, taps, out_dir, seed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--taps", type=int, default=4)
+    parser.add_argument("--taps", type=int, default=2)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     args = parser.parse_args()
 

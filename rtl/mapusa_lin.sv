@@ -1,6 +1,6 @@
 // Mapusa-LIN sweep linearizer top level.
 module mapusa_lin #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

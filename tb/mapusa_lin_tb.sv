@@ -4,7 +4,7 @@ module mapusa_lin_tb;
 
   // FIGURES STATED FOR THE RTL
   // Both can be overridden with +stall_cycles=N and +latency_cycles=N.
-  localparam int STALL_CYCLES = 18;      // fft_ready stall that a frame tolerates at the largest GRID_OFFSET
+  localparam int STALL_CYCLES = 20;      // fft_ready stall that a frame tolerates at the largest GRID_OFFSET
   localparam int LATENCY_CYCLES = 0;     // last sample on the pins to first frame word; 0 measures only
 
   // SIZES
