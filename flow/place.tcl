@@ -1,0 +1,52 @@
+set input_stage grid
+source $::env(PROJECT_DIR)/flow/settings.tcl
+source $::env(PROJECT_DIR)/flow/load.tcl
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# GLOBAL PLACEMENT
+# The chains are stitched by the flops' places, and repair then buffers the scan nets with the rest.
+global_placement -timing_driven -routability_driven -density $place_density
+source $::env(PROJECT_DIR)/flow/stitch.tcl
+
+# REPAIR
+repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tielo/L_LO]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $design_dir/place.odb
+
+# REPORT
+# Func mode as sign-off reads it: scan_en held low again, slow corner.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set report [open $design_dir/place_timing.txt w]
+puts $report [format "%-24s %10s %10s %9s" group wns_ns tns_ns failing]
+foreach group [sta::path_group_names] {
+    set worst 1e9
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_group [list $group] -path_delay max -corner slow -group_path_count 100000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    if {$worst < 1e9} { puts $report [format "%-24s %10.3f %10.3f %9d" $group $worst $total $failing] }
+}
+close $report
+puts [exec cat $design_dir/place_timing.txt]
+report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} \
+    > $design_dir/place_paths.txt
+report_design_area

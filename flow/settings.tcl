@@ -1,0 +1,26 @@
+# FLOORPLAN
+set utilization 0.52                  ;# starting utilization of the core, macros included
+set macro_pin_halo 40.0               ;# keep-out in front of the SRAM pins: ten SRAMs with less failed global route
+set macro_gap 4.8                     ;# between macros in a row, cut from the rows so that no cell is trapped there
+set write_units {u_adc_in u_arm_s u_arm_m u_arm_l u_meas_delay u_weights}   ;# placed west of the macro rows
+
+# PLACE
+set place_density 0.60                ;# target density of global placement in the free rows
+set slew_margin 20                    ;# percent kept from Liberty's slew limit by repair_design
+set cap_margin 20                     ;# percent kept from Liberty's capacitance limit
+set setup_margin 0.1                  ;# ns repaired beyond zero, kept for the clock tree's skew still to come
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too, so leaves hold 8 sinks at most, and the root needs
+# a buffer distance. Non-default rules on the tree made repair after it stop with ODB-0445.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_ndr none
+set hold_margin 0.03                  ;# ns repaired after the tree; left nothing at sign-off on this kit
+
+# GLOBAL ROUTE
+# Crowding Metal2 slows detailed routing most. These adjustments took under half the time of a
+# flat 0.2, and are set only at global route, because the placer reads them too.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set signal_layers Metal2-TopMetal1    ;# TopMetal2 belongs to the SoC grid
