@@ -29,12 +29,49 @@ export FLOW_HOME
 export PDK_ROOT
 STAGE = $(OPENROAD) -threads $(THREADS) -no_init -exit
 
-.PHONY: synth floorplan place synth-sky130 check-floorplan clean
+.PHONY: test ci bench synth floorplan place synth-sky130 check-floorplan early early-sky130 clean FORCE
+
+# TESTS
+# The README's test command: sign-off's function checks on the RTL, then the flow through global
+# placement, sign-off's early checks on the placed design and the sky130 netlist, and the floorplan
+# and scan check.
+test: bench place early check-floorplan synth-sky130 early-sky130
+
+ci: test
+
+bench:
+	signoff run signoff/mapusa_lin.toml --only lock,design,bench,coverage,mutants
+
+early: $(DESIGN_DIR)/place.odb
+	signoff run signoff/mapusa_lin.toml --early $(DESIGN_DIR)/place.odb
+
+early-sky130: $(SKY130_DIR)/synth.v
+	signoff run signoff/mapusa_lin_sky130.toml --early $(SKY130_DIR)/synth.v
+
+# STAGE KEYS
+# Each stage reruns when the content of its inputs changes, whatever their dates.
+KEY = scripts/stage_key.sh
+
+$(DESIGN_DIR)/synth.key: FORCE
+	@$(KEY) $@ $(RTL_IHP) $(SDC) flow/ihp.mk
+
+$(SKY130_DIR)/synth.key: FORCE
+	@$(KEY) $@ $(RTL_SKY130) $(SDC) flow/sky130.mk
+
+$(DESIGN_DIR)/floorplan.key: FORCE
+	@$(KEY) $@ flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl $(SDC)
+
+$(DESIGN_DIR)/grid.key: FORCE
+	@$(KEY) $@ flow/load.tcl flow/grid.tcl
+
+$(DESIGN_DIR)/place.key: FORCE
+	@$(KEY) $@ flow/settings.tcl flow/load.tcl flow/place.tcl flow/stitch.tcl $(SDC)
+
 
 # SYNTHESIS
 synth: $(DESIGN_DIR)/synth.odb
 
-$(DESIGN_DIR)/synth.odb: $(RTL_IHP) $(SDC) flow/ihp.mk
+$(DESIGN_DIR)/synth.odb: $(DESIGN_DIR)/synth.key
 	mkdir -p $(DESIGN_DIR)
 	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/ihp.mk synth
@@ -44,7 +81,7 @@ $(DESIGN_DIR)/synth.odb: $(RTL_IHP) $(SDC) flow/ihp.mk
 
 synth-sky130: $(SKY130_DIR)/synth.v
 
-$(SKY130_DIR)/synth.v: $(RTL_SKY130) $(SDC) flow/sky130.mk
+$(SKY130_DIR)/synth.v: $(SKY130_DIR)/synth.key
 	mkdir -p $(SKY130_DIR)
 	rm -f $(SKY130_RESULTS)/1_*
 	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/sky130.mk synth
@@ -54,18 +91,18 @@ $(SKY130_DIR)/synth.v: $(RTL_SKY130) $(SDC) flow/sky130.mk
 # FLOORPLAN AND GRID
 floorplan: $(DESIGN_DIR)/grid.odb
 
-$(DESIGN_DIR)/floorplan.odb: $(DESIGN_DIR)/synth.odb flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl $(SDC)
+$(DESIGN_DIR)/floorplan.odb: $(DESIGN_DIR)/synth.odb $(DESIGN_DIR)/floorplan.key
 	$(STAGE) flow/floorplan.tcl 2>&1 | tee $(DESIGN_DIR)/floorplan.log
 	test -f $@
 
-$(DESIGN_DIR)/grid.odb: $(DESIGN_DIR)/floorplan.odb flow/load.tcl flow/grid.tcl
+$(DESIGN_DIR)/grid.odb: $(DESIGN_DIR)/floorplan.odb $(DESIGN_DIR)/grid.key
 	$(STAGE) flow/grid.tcl 2>&1 | tee $(DESIGN_DIR)/grid.log
 	test -f $@
 
 # PLACEMENT
 place: $(DESIGN_DIR)/place.odb
 
-$(DESIGN_DIR)/place.odb: $(DESIGN_DIR)/grid.odb flow/settings.tcl flow/load.tcl flow/place.tcl flow/stitch.tcl $(SDC)
+$(DESIGN_DIR)/place.odb: $(DESIGN_DIR)/grid.odb $(DESIGN_DIR)/place.key
 	$(STAGE) flow/place.tcl 2>&1 | tee $(DESIGN_DIR)/place.log
 	test -f $@
 

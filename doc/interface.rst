@@ -148,7 +148,7 @@ at its pin (AXI).
      - 2 each
      - ``s_axi_aclk``
      - output 7.0 ns
-     - always OKAY (0)
+     - OKAY (0), or DECERR (3) for an unmapped address
    * - ``s_axi_rdata``
      - out
      - 32
@@ -252,8 +252,9 @@ Register map
 ------------
 
 All registers are 32 bits. Reserved bits read 0 and ignore writes. Reads of
-unmapped addresses return 0, writes to them are ignored, and both get an OKAY
-response. Byte enables apply to every writable field.
+unmapped addresses (0x34 and above) return 0, writes to them are ignored, and
+both get a DECERR response (3). Every other access gets OKAY (0), writes to
+read-only registers included. Byte enables apply to every writable field.
 
 .. list-table::
    :header-rows: 1

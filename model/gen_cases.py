@@ -30,7 +30,7 @@ def ratio(value):
 
 # SWEEP SIGNALS
 def synth_sweep(rng, cfg, rate=0.15, bend=0.35, wobble=0.12, total=None, thetas=None,
-                amps=(1500, 1300, 1100), noise=2.0, dip=None, faults=(), count=N):
+                amps=(1500, 1300, 1100), noise=2.0, dip=None, faults=(), exact=(), count=N):
     """Returns (samples as count x 8 ints, true long phase from sample 0 in long turns)."""
     r_ms = cfg.r_ms / 65536
     r_lm = cfg.r_lm / 65536
@@ -78,7 +78,30 @@ def synth_sweep(rng, cfg, rate=0.15, bend=0.35, wobble=0.12, total=None, thetas=
         out[index, 2 * arm + 1] = amplitude * math.sin(angle)
 
     samples = np.clip(np.round(out), -2048, 2047).astype(int)
+
+    # samples at an exact CORDIC magnitude: (index, arm, magnitude)
+    for index, arm, magnitude in exact:
+        angle = rel[arm][index] + thetas[arm]
+        samples[index, 2 * arm:2 * arm + 2] = exact_vector(magnitude, angle)
     return samples, rel[2]
+
+
+def exact_vector(magnitude, angle):
+    """I and Q whose CORDIC magnitude is exactly magnitude, nearest in phase to angle (turns)."""
+    radius = magnitude / 1.6468
+    centre_i = radius * math.cos(2 * math.pi * angle)
+    centre_q = radius * math.sin(2 * math.pi * angle)
+    best = None
+    for i in range(int(centre_i) - 3, int(centre_i) + 4):
+        for q in range(int(centre_q) - 3, int(centre_q) + 4):
+            phase, mag = lm.cordic(i, q)
+            if mag != magnitude:
+                continue
+            error = abs((phase / 65536 - angle + 0.5) % 1 - 0.5)
+            if best is None or error < best[0]:
+                best = (error, i, q)
+    assert best is not None and best[0] < 0.01, (magnitude, angle, best)
+    return best[1], best[2]
 
 
 # STIMULUS STREAM
@@ -250,7 +273,7 @@ def case_errors(rng, taps):
 
 def case_edges(rng, taps):
     cfg = lm.Config(enable=1, r_ms=ratio(4.0), r_lm=ratio(4.0), out_len=700)
-    sweeps = [synth_sweep(rng, cfg, rate=0.12),
+    sweeps = [synth_sweep(rng, cfg, rate=0.12, dip=(1019, 5, -0.3)),
               synth_sweep(rng, cfg, rate=0.12, dip=(400, 8, -0.3))]
     axes = [lm.sweep(s, cfg)[0] for s, _ in sweeps]
     cfg.grid_offset = -3 * 65536 - 12345
@@ -260,6 +283,8 @@ def case_edges(rng, taps):
         st.samples(samples)
         st.idle(400)
     notes = ["OUT_LEN 700, GRID_OFFSET below P[0], the grid passes P[1023] after about 640 outputs",
+             "sweep 0 runs backwards from sample 1019 to its end, so the targets beyond the end meet "
+             "a falling last interval",
              "sweep 1 runs backwards for samples 400 to 407, so its axis is not monotonic",
              "the sweeps are 400 idle cycles apart, because the grid step spans up to three samples"]
     return cfg, st, sweeps, notes
@@ -278,6 +303,26 @@ def case_edges_len1(rng, taps):
     return cfg, st, sweeps, notes
 
 
+def case_thresholds(rng, taps):
+    cfg = lm.Config(enable=1, r_ms=ratio(4.0), r_lm=ratio(4.0), mag_min=64)
+    # every arm meets MAG_MIN exactly and just above it, sample 0 included, and never falls below
+    exact = [(0, 1, 64), (0, 2, 65)]
+    for arm, base in ((0, 100), (1, 300), (2, 500)):
+        exact += [(base + k, arm, 64 + k) for k in range(4)]
+        exact += [(base + 100, arm, 64), (base + 101, arm, 64)]
+    sweeps = [synth_sweep(rng, cfg, rate=0.12, exact=exact)]
+    axes = [lm.sweep(s, cfg)[0] for s, _ in sweeps]
+    cfg.grid_offset, cfg.grid_step = choose_grid(axes, 40, N)
+    st = Stream(rng)
+    for samples, _ in sweeps:
+        st.samples(samples)
+        st.idle(RETRACE)
+    notes = ["MAG_MIN 64; CORDIC magnitudes of exactly 64 to 67 on each arm, and 64 on the medium and "
+             "65 on the long arm at sample 0",
+             "no sample is below MAG_MIN, so no fade bit may be set"]
+    return cfg, st, sweeps, notes
+
+
 CASES = {
     "workload": case_workload,
     "ready": case_ready,
@@ -287,6 +332,7 @@ CASES = {
     "errors": case_errors,
     "edges": case_edges,
     "edges_len1": case_edges_len1,
+    "thresholds": case_thresholds,
 }
 
 

@@ -121,17 +121,18 @@ module lin_axi_regs (
 
   // WRITE RESPONSE
 
+  // DECERR for an address with no register, OKAY otherwise
   always_ff @(posedge clk_axi or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       s_axi_bvalid <= 1'b0;
+      s_axi_bresp <= 2'b00;
     end else if (do_write) begin
       s_axi_bvalid <= 1'b1;
+      s_axi_bresp <= {2{write_addr > ADDR_FAULTS}};
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
     end
   end
-
-  assign s_axi_bresp = 2'b00;
 
   // CONFIGURATION REGISTERS
 
@@ -249,15 +250,15 @@ module lin_axi_regs (
     if (!axi_rst_n) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
+      s_axi_rresp <= 2'b00;
     end else if (s_axi_arvalid && s_axi_arready) begin
       s_axi_rvalid <= 1'b1;
       s_axi_rdata <= read_value;
+      s_axi_rresp <= {2{s_axi_araddr[7:2] > ADDR_FAULTS}};
     end else if (s_axi_rready) begin
       s_axi_rvalid <= 1'b0;
     end
   end
-
-  assign s_axi_rresp = 2'b00;
 
   // INTERRUPT
 

@@ -72,14 +72,27 @@ module lin_weights (
 
   // SWEEP RATIO PRODUCT
   // Recomputed every cycle from the snapshot, which is stable long before the first sample of its sweep
-  // arrives, so that sample can use it directly.
+  // arrives, so that sample can use it directly. The clipped ratios and the product take a register
+  // each, two cycles of the ten between the snapshot (E1) and W1 (E11).
   logic [19:0] ms_clipped;
   logic [19:0] lm_clipped;
+  logic [19:0] ms_clipped_q;
+  logic [19:0] lm_clipped_q;
   logic [23:0] ab_product;
   logic [23:0] ab_snapshot;
 
   assign ms_clipped = (sw_r_ms > 24'(RATIO_MAX)) ? RATIO_MAX : sw_r_ms[19:0];
   assign lm_clipped = (sw_r_lm > 24'(RATIO_MAX)) ? RATIO_MAX : sw_r_lm[19:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ms_clipped_q <= '0;
+      lm_clipped_q <= '0;
+    end else begin
+      ms_clipped_q <= ms_clipped;
+      lm_clipped_q <= lm_clipped;
+    end
+  end
 
   lin_mul_trunc #(
     .A_W  (20),
@@ -87,8 +100,8 @@ module lin_weights (
     .K    (16),
     .OUT_W(24)
   ) u_mul_ab (
-    .a     (ms_clipped),
-    .b     (lm_clipped),
+    .a     (ms_clipped_q),
+    .b     (lm_clipped_q),
     .p     (ab_product),
     .p_wide()
   );
@@ -112,7 +125,7 @@ module lin_weights (
   logic [21:0] e_m_1;
   logic [25:0] e_l_1;
 
-  assign ms_used = in_first ? ms_clipped : ratio_ms;
+  assign ms_used = in_first ? ms_clipped_q : ratio_ms;
   assign ab_used = in_first ? ab_snapshot : ratio_ab;
 
   lin_mul_trunc #(
@@ -148,7 +161,7 @@ module lin_weights (
       e_l_1 <= '0;
     end else begin
       if (in_first) begin
-        ratio_ms <= ms_clipped;
+        ratio_ms <= ms_clipped_q;
         ratio_ab <= ab_snapshot;
       end
       mag_s_1 <= mag_s;

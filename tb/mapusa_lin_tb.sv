@@ -94,6 +94,18 @@ module mapusa_lin_tb;
     return low + int'(rng() % (high - low + 1));
   endfunction
 
+  // Bus values outside a handshake come from a second generator, so that they leave the stimulus alone.
+  int unsigned junk_state = 32'h2545_F491;
+  function automatic int unsigned junk();
+    int unsigned x;
+    x = junk_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    junk_state = x;
+    return x;
+  endfunction
+
   // DUT
   logic rst_n = 1'b0;
   logic s_axi_aresetn = 1'b0;
@@ -292,6 +304,7 @@ module mapusa_lin_tb;
   bit frame_open = 1'b0;
   bit free_output = 1'b0;                // words are counted, not checked
   bit capture_output = 1'b0;             // words are kept in captured for a later comparison
+  bit ready_low = 1'b0;                  // fft_ready low whatever ready_mode says
   word_t captured[$];
   int stall_word = 0;
 
@@ -314,6 +327,8 @@ module mapusa_lin_tb;
       end
       default: ready = 1'b1;
     endcase
+    if (ready_low)
+      ready = 1'b0;
     fft_ready = ready;
 
     if (core_held() && (powered || rst_edges >= 6) && fft_valid)
@@ -408,10 +423,19 @@ module mapusa_lin_tb;
   longint b_edge = 0;
   longint r_edge = 0;
 
+  // DECERR for an address with no register, OKAY otherwise
+  logic [1:0] b_expect = 2'b00;
+  logic [1:0] r_expect = 2'b00;
+
+  function automatic logic [1:0] response_for(input logic [7:0] address);
+    return (address[7:2] > 6'h0C) ? 2'b11 : 2'b00;
+  endfunction
+
   task automatic axi_aw(input logic [7:0] address);
     bit ready;
     int guard;
     guard = 0;
+    b_expect = response_for(address);
     s_axi_awaddr = address;
     s_axi_awprot = 3'(rng());
     s_axi_awvalid = 1'b1;
@@ -432,6 +456,7 @@ module mapusa_lin_tb;
       end
     end
     s_axi_awvalid = 1'b0;
+    s_axi_awaddr = 8'(junk());
   endtask
 
   task automatic axi_w(input logic [31:0] data, input logic [3:0] strobe);
@@ -458,6 +483,8 @@ module mapusa_lin_tb;
       end
     end
     s_axi_wvalid = 1'b0;
+    s_axi_wdata = junk();
+    s_axi_wstrb = 4'(junk());
   endtask
 
   // B must be offered in the cycle after the later of the AW and W handshakes.
@@ -482,8 +509,8 @@ module mapusa_lin_tb;
         break;
       if (valid && s_axi_bready) begin
         b_edge = aclk_edges;
-        if (response != 2'b00)
-          fail($sformatf("bresp %0d, expected OKAY", response));
+        if (response != b_expect)
+          fail($sformatf("bresp %0d, expected %0d", response, b_expect));
         break;
       end
       if (valid)
@@ -503,6 +530,7 @@ module mapusa_lin_tb;
     bit ready;
     int guard;
     guard = 0;
+    r_expect = response_for(address);
     s_axi_araddr = address;
     s_axi_arprot = 3'(rng());
     s_axi_arvalid = 1'b1;
@@ -523,6 +551,7 @@ module mapusa_lin_tb;
       end
     end
     s_axi_arvalid = 1'b0;
+    s_axi_araddr = 8'(junk());
   endtask
 
   task automatic axi_r(input int delay, output logic [31:0] data);
@@ -553,8 +582,8 @@ module mapusa_lin_tb;
       if (valid && s_axi_rready) begin
         r_edge = aclk_edges;
         data = held;
-        if (response != 2'b00)
-          fail($sformatf("rresp %0d, expected OKAY", response));
+        if (response != r_expect)
+          fail($sformatf("rresp %0d, expected %0d", response, r_expect));
         break;
       end
       if (valid)
@@ -1043,6 +1072,19 @@ module mapusa_lin_tb;
       else
         check_counts(case_meta[4] | (32'h1 << B_OVERRUN), 32'h0001_0000, 0, frame_first.size() - 1, "stall one cycle too long");
     end
+
+    // A faded sweep start in every cycle counts a START_FADE each and a SHORT_SWEEP from the second on.
+    // 65,540 of them take both counters past 65,535, where they must stay.
+    core_reset(8);
+    program_case();
+    for (int i = 0; i < 65540; i++)
+      adc_queue.push_back(tone(1'b1, 0, 0, 1500, 1500));
+    wait_adc_idle();
+    idle_cycles(40);
+    check_counts((1 << B_START_FADE) | (1 << B_SHORT_SWEEP), 32'h0000_FFFF, 32'h0000_FFFF, 0, "counters saturated");
+    axi_write(A_DISCARDS, 32'h0);
+    axi_write(A_FAULTS, 32'h0);
+    check_counts((1 << B_START_FADE) | (1 << B_SHORT_SWEEP), 0, 0, 0, "saturated counters cleared");
   endtask
 
   // TEST: STALL SEARCH
@@ -1284,6 +1326,31 @@ module mapusa_lin_tb;
     axi_r(0, data);
     if (data != 32'h0002_0000)
       fail($sformatf("second read returned %h", data));
+
+    // W before AW with byte enables, AW one or three cycles later: the strobes of the W handshake apply
+    for (int trial = 0; trial < 16; trial++) begin
+      logic [7:0] address;
+      logic [3:0] strobe;
+      logic [31:0] mask;
+      logic [31:0] old_value;
+      logic [31:0] value;
+      address = trial[0] ? A_GRID_STEP : A_GRID_OFFSET;
+      strobe = 4'(trial % 14 + 1);
+      mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      old_value = 32'h1357_9BDF * (trial + 3);
+      value = 32'hA5C3_9E71 ^ (32'h0101_0101 * trial);
+      axi_write(address, old_value);
+      axi_sync();
+      fork
+        axi_w(value, strobe);
+        begin
+          repeat ((trial < 8) ? 1 : 3) axi_sync();
+          axi_aw(address);
+        end
+      join
+      axi_b(0, 1'b1);
+      read_check(address, (old_value & ~mask) | (value & mask), $sformatf("W before AW with strobe %h", strobe));
+    end
   endtask
 
   // Hardware events set STATUS bits and counters; W1C per bit, counter clears and irq.
@@ -1395,69 +1462,80 @@ module mapusa_lin_tb;
   endtask
 
   // A clear and an event meet: the clear is swept across the event cycle by cycle.
+  // Kinds 0 and 1 meet a short sweep with a W1C of SHORT_SWEEP and a DISCARDS clear, kinds 2 and 3 a faded sweep
+  // start with a W1C of START_FADE and a FAULTS clear. A clear acts once, in one clk cycle, so for one event the
+  // status bit and the counter must change outcome at the same offset.
   task automatic test_same_cycle();
-    int outcome_bit[$];
-    int outcome_count[$];
+    int outcome[4][$];
+    int turn[4];
     logic [31:0] data;
-    int rises;
+    logic [7:0] clear_address[4];
+    logic [31:0] clear_data[4];
+    string clear_name[4];
 
+    clear_address = '{A_STATUS, A_DISCARDS, A_STATUS, A_FAULTS};
+    clear_data = '{32'(1 << B_SHORT_SWEEP), 32'h0, 32'(1 << B_START_FADE), 32'h0};
+    clear_name = '{"W1C of SHORT_SWEEP", "DISCARDS clear", "W1C of START_FADE", "FAULTS clear"};
     clear_all();
     for (int offset = -6; offset <= 14; offset++) begin
-      for (int kind = 0; kind < 2; kind++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        line_t event_line;
+        event_line = (kind < 2) ? strong_sample(1'b1, 0) : tone(1'b1, 0, 0, 1500, 1500);
         push_partial_sweep(3);
-        adc_queue.push_back(strong_sample(1'b1, 0));
+        adc_queue.push_back(event_line);
         wait_adc_idle();
         idle_cycles(40);
-        if (kind == 0)
+        if (clear_address[kind] == A_STATUS)
           axi_write(A_STATUS, 32'h3FF);
         // The event reaches the pins offset + 1 clk cycles after the clearing write starts.
         axi_sync();
         #0.001;
         push_idle(8 + offset);
-        adc_queue.push_back(strong_sample(1'b1, 0));
-        repeat (4) axi_sync();
-        if (kind == 0)
-          fork
-            axi_aw(A_STATUS);
-            axi_w(32'(1 << B_SHORT_SWEEP), 4'hF);
-          join
-        else
-          fork
-            axi_aw(A_DISCARDS);
-            axi_w(32'h0, 4'hF);
-          join
+        adc_queue.push_back(event_line);
+        // START_FADE is found at the CORDIC output, about ten clk cycles after the pins.
+        repeat ((kind < 2) ? 4 : 9) axi_sync();
+        fork
+          axi_aw(clear_address[kind]);
+          axi_w(clear_data[kind], 4'hF);
+        join
         axi_b(0, 1'b1);
         wait_adc_idle();
         idle_cycles(40);
-        if (kind == 0) begin
-          axi_read(A_STATUS, data);
-          outcome_bit.push_back(data[B_SHORT_SWEEP]);
-        end else begin
-          axi_read(A_DISCARDS, data);
-          if (data[31:16] != 0 || data[15:0] > 1)
-            fail($sformatf("DISCARDS %h after a clear met one short sweep at offset %0d", data, offset));
-          outcome_count.push_back(data[15:0]);
-          axi_write(A_DISCARDS, 32'h0);
-        end
+        axi_read(clear_address[kind], data);
+        case (kind)
+          0: outcome[kind].push_back(data[B_SHORT_SWEEP]);
+          2: outcome[kind].push_back(data[B_START_FADE]);
+          default: begin
+            if (data[31:16] != 0 || data[15:0] > 1)
+              fail($sformatf("%s met one event at offset %0d: register %h reads %h", clear_name[kind], offset,
+                             clear_address[kind], data));
+            outcome[kind].push_back(data[15:0]);
+            axi_write(clear_address[kind], 32'h0);
+          end
+        endcase
       end
     end
-    $display("W1C against a set, by offset: %p", outcome_bit);
-    $display("counter clear against an increment, by offset: %p", outcome_count);
-    rises = 0;
-    for (int i = 1; i < outcome_bit.size(); i++) begin
-      if (outcome_bit[i] < outcome_bit[i - 1])
-        fail("STATUS bit after W1C is not monotonic in the event time");
-      if (outcome_count[i] < outcome_count[i - 1])
-        fail("counter after a clear is not monotonic in the event time");
+    for (int kind = 0; kind < 4; kind++) begin
+      $display("%s against its event, by offset: %p", clear_name[kind], outcome[kind]);
+      turn[kind] = -1;
+      for (int i = 1; i < outcome[kind].size(); i++) begin
+        if (outcome[kind][i] < outcome[kind][i - 1])
+          fail($sformatf("%s: outcome not monotonic in the event time", clear_name[kind]));
+        if (outcome[kind][i] > outcome[kind][i - 1] && turn[kind] < 0)
+          turn[kind] = i;
+      end
+      if (outcome[kind][0] != 0 || outcome[kind][outcome[kind].size() - 1] != 1)
+        fail($sformatf("%s: the sweep did not cover both orders of clear and event", clear_name[kind]));
     end
-    if (outcome_bit[0] != 0 || outcome_bit[outcome_bit.size() - 1] != 1)
-      fail("W1C sweep did not cover both orders of clear and set");
-    if (outcome_count[0] != 0 || outcome_count[outcome_count.size() - 1] != 1)
-      fail("counter clear sweep did not cover both orders of clear and increment");
+    if (turn[1] != turn[0])
+      fail($sformatf("DISCARDS clear turns at offset %0d, the W1C of the same event at %0d", turn[1] - 6, turn[0] - 6));
+    if (turn[3] != turn[2])
+      fail($sformatf("FAULTS clear turns at offset %0d, the W1C of the same event at %0d", turn[3] - 6, turn[2] - 6));
   endtask
 
   // TEST: RESETS
   task automatic test_resets();
+    int reset_offsets[4] = '{-24, -23, -3, -2};  // rst_n fall against the last sample on the pins, clk cycles
     logic [31:0] data;
     logic [31:0] status;
     logic [31:0] discards;
@@ -1490,6 +1568,49 @@ module mapusa_lin_tb;
     foreach (case_config[i])
       if (case_config[i][39:32] != A_STATUS && case_config[i][39:32] != A_DISCARDS && case_config[i][39:32] != A_FAULTS)
         read_check(case_config[i][39:32], case_register(case_config[i][39:32], 0), "configuration kept through rst_n");
+
+    // rst_n while a word waits on fft_ready low: no word is offered from the reset until the next frame
+    frames_seen = 0;
+    push_sweep(0);
+    push_frame(0);
+    while (!(frame_word >= 100))
+      @(negedge clk);
+    ready_low = 1'b1;
+    idle_cycles(40);
+    if (!fft_valid)
+      fail("no word offered while fft_ready was held low");
+    core_reset(8);
+    for (int i = 0; i < 60; i++) begin
+      if (fft_valid)
+        fail("fft_valid high after rst_n with no frame started");
+      @(negedge clk);
+    end
+    ready_low = 1'b0;
+    idle_cycles(20);
+    frames_seen = 0;
+    check_counts(0, 0, 0, 0, "after rst_n with a word waiting");
+
+    // rst_n near the end of a sweep, while its last sample is in the input or the write register, with sweep
+    // starts on the pins until rst_n rises: nothing is accepted, and no frame, word or status follows
+    foreach (reset_offsets[trial]) begin
+      int offset;
+      offset = reset_offsets[trial];
+      for (int i = sweep_first[0]; i <= sweep_last[0]; i++) begin
+        line_t line;
+        line = case_stim[i];
+        line[99] = (i == sweep_last[0] + offset);
+        adc_queue.push_back(line);
+      end
+      for (int i = 0; i < 40; i++)
+        adc_queue.push_back(strong_sample(1'b1, 0));
+      @(marker_event);
+      rst_n = 1'b0;
+      repeat (8) @(negedge clk);
+      rst_n = 1'b1;
+      adc_queue.delete();
+      idle_cycles(150);
+      check_counts(0, 0, 0, 0, $sformatf("rst_n %0d cycles from the last sample, sweep starts through it", offset));
+    end
 
     // rst_n in every phase of an AXI write and read; the frozen transfer completes after the clock restarts
     axi_write(A_GRID_STEP, 32'h0001_0000);
@@ -1809,7 +1930,7 @@ module mapusa_lin_tb;
     case (test_name)
       "resets", "crossings": cycle_limit = 30000;
       "stall_search": cycle_limit = 100000;
-      "errors": cycle_limit = 20000;
+      "errors": cycle_limit = 100000;
       default: cycle_limit = 30000;
     endcase
     $display("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
@@ -1818,7 +1939,12 @@ module mapusa_lin_tb;
       "workload": test_workload();
       "ready": test_ready();
       "regs": test_regs();
-      "fades", "phases", "range": run_case(test_name, 0, 4000);
+      "fades": begin
+        run_case("fades", 0, 4000);
+        core_reset(8);
+        run_case("thresholds", 0, 4000);
+      end
+      "phases", "range": run_case(test_name, 0, 4000);
       "edges": begin
         run_case("edges", 0, 4000);
         core_reset(8);
