@@ -650,3 +650,65 @@ Every flop is an ``sg13g2_sdfrbp_1``, stitched by placement into 8 chains from
 no chain ends on the first stage of a reset synchronizer. Functional clock
 gates take ``scan_en`` on their test enable, so every flop shifts. In the RTL
 ``scan_out`` is driven low; the chains are stitched in the layout.
+
+Floorplan
+---------
+
+The block is flat. The core is a 2:1 rectangle sized so that the cells of the
+netlist entering the floorplan (ABC's buffers removed, scan flops included)
+and the eight macros fill 52% of it:
+
+``core area = (cell area + 8 x 79,720 um2) / 0.52``, ``width = 2 x height``,
+
+with the height rounded to whole 3.78 um rows and the width to the 0.48 um
+site. For the TAPS = 2 netlist of run P3 the cell area is 1,615,613 um2, so
+the core is 2,940.96 x 1,470.42 um (4.32 mm2), with margins of 15.36 um east
+and west and 7.56 um north and south to the die.
+
+.. code-block:: text
+
+   north: AXI pins (west part)    bank 0: P even | P odd | M even | M odd   (R0, pins face south)
+   west:  ADC pins                ------------------------------------------------ east: FFT pins
+          write side: input       band: buffer control, prefetch, walk, fraction,
+          register, arms,         interpolation, output FIFO
+          resolution, weights
+   south: clk at the SW corner,   bank 1: P even | P odd | M even | M odd   (MX, pins face north)
+          rst_n, test pins
+
+* The macro rows sit flush with the north and south core edges, 4.8 um apart
+  within a row, with a 40 um hard keep-out in front of their pins.
+* The rows start at the x that leaves the write side (input register, arms,
+  delay line, resolution and weights) a full-height region at the same density
+  as the band: 1,095.84 um for P3.
+* ADC pins are on the west edge and FFT pins on the east edge, both within the
+  band's height; AXI pins and ``irq`` on the north edge and the reset and test
+  pins on the south edge, over the write side; ``clk`` at the south-west
+  corner.
+
+Clock structure
+---------------
+
+``clk`` enters at the south-west corner. The trunk runs north through the west
+strip into the band and east along it on Metal5 and TopMetal1 with a
+double-width, double-spacing rule, with its buffers placed by script; the tree
+below it reaches the flops, the clock gates and the eight macros' clock pins.
+The kit's fanout limit of 8 binds the tree, so leaves hold at most 8 sinks.
+The limits are 2.7 ns of insertion delay and 0.6 ns of skew, macros included.
+The divider's gate sits in the west strip, and ``s_axi_aclk`` leaves from it
+through the north edge. This stage is not built yet.
+
+Power grid and IR feed points
+-----------------------------
+
+* Metal1 rails along the rows.
+* Metal5 straps east-west, 2.2 um wide at a 30.24 um pitch.
+* TopMetal1 straps north-south, 4.0 um wide at a 75.6 um pitch; these are the
+  block's supply pins.
+* Over each SRAM a Metal5 grid at a 15.12 um pitch joins the macro's Metal4
+  ``VDD!``, ``VDDARRAY!`` and ``VSS!`` to the TopMetal1 straps.
+* TopMetal2 stays empty for the SoC grid.
+
+Integration assumption for the drop: the SoC feeds the block from TopMetal2
+straps running east-west, a VDD and VSS pair every 150 um, so the feed points
+are the crossings of those straps with the block's TopMetal1 straps. The static
+drop limit is 3% per rail at the block level.

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/mapusa_lin/1_synth.v"
-odb = "build/mapusa_lin/6_final.odb"
-gds = "build/mapusa_lin/6_final.gds"
+synth = "build/mapusa_lin/synth.v"
+odb = "build/mapusa_lin/final.odb"
+gds = "build/mapusa_lin/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,7 @@ design = "designs/mapusa_lin_sky130.json"
 patience = 4
 
 [files]
-synth = "build/mapusa_lin_sky130/1_synth.v"
+synth = "build/mapusa_lin_sky130/synth.v"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,53 @@
+Runs
+====
+
+Every run that decided something, failed ones too. Timing is func mode at the
+slow corner with ideal clocks and placement parasitics, 5% derates and 0.25 ns
+uncertainty. Cells are standard cells (no macros; IHP needs no taps, and no
+fill or decap is placed yet). Routing, DRC and hold have not been run, so
+those columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells, area
+     - record
+   * - P1
+     - first full-size RTL, TAPS 4, area-mapped hierarchical synthesis
+     - global placement and repair
+     - +0.041
+     - 0
+     -
+     -
+     -
+     - 175,500 cells, 2.107 mm2
+     - p1-placement-taps4.rst
+   * - P2
+     - TAPS 2, speed-mapped flat synthesis
+     - global placement and repair
+     - -3.084
+     - -1,191.6
+     -
+     -
+     -
+     - about 91,000 logic cells, 1.407 mm2 at the floorplan
+     - p2-placement-speed-flat.rst
+   * - P3
+     - TAPS 2, area-mapped hierarchical synthesis, ratio product registered,
+       18-bit interpolation weights
+     - global placement and repair
+     - +0.141
+     - 0
+     -
+     -
+     -
+     - 135,390 cells, 1.680 mm2
+     - p3-placement-taps2.rst
