@@ -51,3 +51,19 @@ those columns are empty.
      -
      - 135,390 cells, 1.680 mm2
      - p3-placement-taps2.rst
+
+Checks of the project's own scripts on deliberately bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - bad input
+     - result
+     - record
+   * - C1
+     - scripts/check_floorplan.tcl
+     - P3 database with one macro turned and one ADC pin moved north
+     - exit 1, both faults reported
+     - c1-floorplan-check-bad-input.rst

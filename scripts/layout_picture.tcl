@@ -13,5 +13,5 @@ gui::show {
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-    save_image -resolution [expr {$height / 700.0}] [file normalize $::env(PICTURE_PNG)]
+    save_image -resolution [expr {$height / 500.0}] [file normalize $::env(PICTURE_PNG)]
 } false

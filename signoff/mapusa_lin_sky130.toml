@@ -7,15 +7,15 @@ synth = "build/mapusa_lin_sky130/synth.v"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sky130/func.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/sky130/capture.sdc"]
+sdc = ["constraints/capture.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sky130/shift.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
