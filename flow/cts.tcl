@@ -36,8 +36,7 @@ write_db $design_dir/cts.odb
 # REPORT
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-report_worst_slack -max -corner slow > $design_dir/cts_timing.txt
-report_worst_slack -min -corner fast >> $design_dir/cts_timing.txt
-report_tns -max >> $design_dir/cts_timing.txt
-report_clock_skew -setup -corner slow >> $design_dir/cts_timing.txt
+report_worst_slack -max > $design_dir/cts_timing.txt
+report_worst_slack -min >> $design_dir/cts_timing.txt
+report_tns >> $design_dir/cts_timing.txt
 puts [exec cat $design_dir/cts_timing.txt]

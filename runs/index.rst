@@ -2,10 +2,11 @@ Runs
 ====
 
 Every run that decided something, failed ones too. Timing is func mode at the
-slow corner with ideal clocks and placement parasitics, 5% derates and 0.25 ns
+slow corner with placement parasitics (ideal clocks up to placement), 5% derates and 0.25 ns
 uncertainty. Cells are standard cells (no macros; IHP needs no taps, and no
-fill or decap is placed yet). Routing, DRC and hold have not been run, so
-those columns are empty.
+fill or decap is placed yet). Hold is judged from the clock tree on, at both
+corners with propagated clocks; routing and DRC have not been run, so those
+columns are empty.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +52,16 @@ those columns are empty.
      -
      - 135,390 cells, 1.680 mm2
      - p3-placement-taps2.rst
+   * - T1
+     - first clock tree on P3, stock builder
+     - clock tree and repair
+     - -0.281
+     - -1.4
+     - -6.207 (AXI inputs)
+     -
+     -
+     - 140,493 cells
+     - t1-clock-tree-trial.rst
 
 Checks of the project's own scripts on deliberately bad inputs:
 

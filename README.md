@@ -31,9 +31,9 @@ Figures from commit f7a559a unless stated, run names as in runs/index.rst.
 | outline | 2:1 at 52% starting utilization | core 2,940.96 x 1,470.42 um, 52.0% at the floorplan | P3 |
 | pins | ADC west, FFT east, AXI north, clk south-west | held by scripts/check_floorplan.tcl | P3 |
 | layers | Metal1 to TopMetal1 | set in the flow; routing not run | P3 |
-| insertion delay, skew | at most 2.7 ns, 0.6 ns | not run (no clock tree yet) | |
+| insertion delay, skew | at most 2.7 ns, 0.6 ns | not measured (first tree trial only) | T1 |
 | IR drop | 3% per rail | not run | |
-| hold | 50 ps uncertainty, slow and fast | not run (no clock tree yet) | |
+| hold | 50 ps uncertainty, slow and fast | -6.207 ns on AXI inputs after the first tree trial | T1, **open** |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | signoff function run |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff function run |
 
@@ -53,9 +53,14 @@ Open:
   by unit is in runs/p3-placement-taps2.rst: the truncated multipliers of the
   resolution, weights and combiner, the three CORDIC arms and the divider of the
   fraction stage hold two thirds of the cells.
-- Clock tree, routing, GDS, the full sign-off run in every mode, and the
-  project's own checks on the final netlist (scan flush, four-state reset,
-  insertion delay and skew).
+- Clock tree: a first trial with the stock builder (run T1) left setup at
+  -0.281 ns and AXI input hold at -6.2 ns, because the forwarded s_axi_aclk
+  leaves about 3.9 ns ahead of the AXI registers' clock. The designed trunk
+  and a balanced forwarded clock are the next run.
+- Routing, GDS, the full sign-off run in every mode, and the project's own
+  checks on the final netlist (scan flush, four-state reset, insertion delay
+  and skew). The four-state reset check needs Icarus, which does not read the
+  unpacked array parameter of lin_cordic yet.
 - The sky130 reference netlist has not yet been run through the testbench.
 
 ## Building and testing
