@@ -62,6 +62,16 @@ columns are empty.
      -
      - 140,493 cells
      - t1-clock-tree-trial.rst
+   * - T2
+     - T1 with s_axi_aclk driven from a leaf of the clk_axi tree
+     - clock tree and repair
+     - -0.049
+     - -0.0
+     - -5.809 (AXI inputs)
+     -
+     -
+     - about 140,500 cells
+     - t2-forwarded-clock-trial.rst
 
 Checks of the project's own scripts on deliberately bad inputs:
 

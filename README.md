@@ -33,7 +33,7 @@ Figures from commit f7a559a unless stated, run names as in runs/index.rst.
 | layers | Metal1 to TopMetal1 | set in the flow; routing not run | P3 |
 | insertion delay, skew | at most 2.7 ns, 0.6 ns | not measured (first tree trial only) | T1 |
 | IR drop | 3% per rail | not run | |
-| hold | 50 ps uncertainty, slow and fast | -6.207 ns on AXI inputs after the first tree trial | T1, **open** |
+| hold | 50 ps uncertainty, slow and fast | -5.809 ns on AXI inputs after the second tree trial | T2, **open** |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | signoff function run |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff function run |
 
@@ -53,10 +53,12 @@ Open:
   by unit is in runs/p3-placement-taps2.rst: the truncated multipliers of the
   resolution, weights and combiner, the three CORDIC arms and the divider of the
   fraction stage hold two thirds of the cells.
-- Clock tree: a first trial with the stock builder (run T1) left setup at
-  -0.281 ns and AXI input hold at -6.2 ns, because the forwarded s_axi_aclk
-  leaves about 3.9 ns ahead of the AXI registers' clock. The designed trunk
-  and a balanced forwarded clock are the next run.
+- Clock tree: two trials with the stock builder (runs T1, T2) left setup at
+  -0.281 and -0.049 ns and AXI input hold at -6.2 and -5.8 ns. The builder
+  balances the clk_axi sub-tree against the core tree with a long chain of
+  delay buffers, so the AXI registers are clocked far later than s_axi_aclk
+  leaves the block. The designed trunk and an unbalanced clk_axi sub-tree are
+  the next run.
 - Routing, GDS, the full sign-off run in every mode, and the project's own
   checks on the final netlist (scan flush, four-state reset, insertion delay
   and skew). The four-state reset check needs Icarus, which does not read the
