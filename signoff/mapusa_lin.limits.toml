@@ -1,7 +1,7 @@
 # Mapusa-LIN, IHP SG13G2: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # ceiling: twice the estimate of 31,000 instances
+cells = 260000                     # ceiling: twice the corrected estimate of 130,000 logic cells at TAPS 2
 
 [limits]
 ir_drop_pct = 3.0                  # static drop per rail
@@ -82,3 +82,11 @@ max = 1024
 [[goal]]
 figure = "bench_dropped_sweeps"    # back-to-back sweeps with the 64-cycle retrace, none discarded
 max = 0
+
+# OUTLINE
+# 2:1 core at 52% starting utilization for the frozen netlist: core 2,948.16 x 1,474.20 um,
+# die 2,978.88 x 1,489.32 um (4,436,510 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 4390000
+max = 4480000

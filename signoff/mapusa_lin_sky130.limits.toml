@@ -1,7 +1,7 @@
 # Mapusa-LIN, sky130 reference build: the specification's limits at the original 100 MHz
 kind = "block"
 kit = "sky130hd"
-cells = 62000                      # ceiling: twice the estimate of 31,000 instances
+cells = 260000                     # ceiling: twice the corrected estimate of 130,000 logic cells
 
 # CLOCKS
 [[timing.clock]]
