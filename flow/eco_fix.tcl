@@ -16,20 +16,19 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # OPEN NETS
+# The extraction after the ECO lists the drivers of partly routed and unrouted nets.
 set open_nets {}
-set listing 0
-foreach line [split [exec cat $design_dir/eco_extracted.annotation] \n] {
-    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
-        set listing 1
-        continue
-    }
-    if {$listing && [regexp {^ (\S+)$} $line -> driver]} {
-        set pin [get_pins -quiet $driver]
-        if {$pin eq ""} { error "driver $driver not found" }
+foreach driver [split [string trim [exec cat $design_dir/eco_extracted.open]] \n] {
+    set pin [get_pins -quiet $driver]
+    if {$pin ne ""} {
         lappend open_nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    } elseif {[$block findBTerm $driver] ne "NULL"} {
+        lappend open_nets [[$block findBTerm $driver] getNet]
+    } else {
+        error "driver $driver not found"
     }
 }
-puts "eco fix: [llength $open_nets] partly routed nets"
+puts "eco fix: [llength $open_nets] partly routed or unrouted nets"
 
 # The router breaks trunk nets whose wires it reads back, so every net under the trunk's rule is
 # routed afresh from its guides, as in the routing stage.
@@ -58,6 +57,10 @@ puts "eco fix: [llength $antenna_pins] antenna pins"
 # The ECO sizes the buffers that it inserts on wire-load estimates (EST-0027): in run R5 a buf_1
 # drove an SRAM data pin at 0.619 ns against its limit of 0.595. Timed on the extraction of the
 # ECO's result, the design rules are repaired again.
+# The incremental global route starts ahead of every edit, so that it routes the nets that the
+# edits create. Started after them, as in run R6, it left the buffer that repair_design added
+# without a guide, and the detailed router left that net unrouted.
+global_route -start_incremental
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 read_spef $design_dir/eco_extracted.spef
@@ -124,13 +127,17 @@ global_connect
 check_placement -verbose
 
 # REROUTE
-global_route -start_incremental
 foreach net $open_nets {
     puts "eco fix: rerouting [$net getName]"
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
+set unguided {}
+foreach net $open_nets {
+    if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
+}
+if {[llength $unguided]} { error "nets without global route guides: [join $unguided {, }]" }
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $design_dir/eco_fix_route_drc.rpt
 check_antennas -report_file $design_dir/eco_fix_antennas.txt
 filler_placement $fill_masters
