@@ -188,6 +188,18 @@ run did not reach that step.
      -
      -
      - r5-eco.rst
+   * - R7
+     - the repair step's incremental global route started ahead of its edits,
+       so that the new buffer's net is routed; extraction fails on any
+       unrouted loaded net; from R6's ECO result
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.051 (extracted)
+     - 0
+     - +0.047 fast, +0.210 slow, every mode
+     - none
+     - 0; no antenna net
+     - 128,040 logic cells (sign-off size); 5.31 m of wire
+     - r5-eco.rst
    * - G1
      - trunk alone on Metal5 to TopMetal1 at global route, from R4's tree
      - global route, stopped

@@ -167,3 +167,76 @@ extraction and LVS see; here the open piece ends on an SRAM pin. R6 is
 therefore not a candidate for sign-off. Finding why the router left the SRAM
 pin's piece unconnected, and making the flow's check see it, are open.
 
+
+R7: routing the repair's new nets
+---------------------------------
+
+Cause of R6's open net. flow/eco_fix.tcl ran repair_design before it started
+the incremental global route (``global_route -start_incremental``). The
+global router only routes nets that change while it is listening, so the net
+of the new buffer (``u_buffer/net28229``, from ``wire28240/X`` to a buffer in
+``u_bank1_phase_even`` and to ``A_DIN[17]``) got no guide. R6's database
+shows it with no guide and no wire at all; sign-off's routing check reports it
+as ``place22565/A ... does not reach u_buffer/wire28240/X``, LVS as three
+pieces (the pins' own shapes).
+
+Why the flow's check missed it. The extraction check counted every driver
+without any parasitics as an unloaded output (the Q_N pins and the SRAMs'
+unread ports are 7,038 of them) and looked only at partly annotated drivers.
+A net without any wire has no parasitics at all, so it was counted as
+unloaded.
+
+Fixes (commit 8ab84ae):
+
+- eco_fix.tcl starts the incremental global route ahead of every edit
+  (repair_design, diodes, legalization) and stops if any net that it reroutes
+  has no guide afterwards.
+- extract.tcl now fails the complete extraction on an unannotated driver whose
+  net joins another pin, and lists such drivers with the partly routed ones
+  for the repair step. On R6's database it fails as it should::
+
+      Found 7039 unannotated drivers.
+      Found 0 partially unannotated drivers.
+      setup WNS 0.0509 ns TNS 0.0000 ns, hold WNS 0.2099 ns, 0 partly annotated drivers, 1 unrouted
+      Error: extract.tcl, 78 unrouted: u_buffer/wire28240/X
+
+R7 reran the extraction of R6's ECO result and the repair step with these
+fixes, at 8 threads (flow/eco.tcl is unchanged since R6), then the complete
+extraction and the final stage. The repair step found 16 partly routed trunk nets, one antenna pin and
+one slew violation, as in R6; it rerouted 24 nets, and detailed routing ended
+with no violation after 14 minutes 51 seconds. The complete extraction
+afterwards: setup WNS +0.0509 ns, TNS 0, hold WNS +0.2099 ns at slow,
+0 partly annotated and 0 unrouted drivers.
+
+``signoff run signoff/mapusa_lin.toml --record -j 7`` on R7, in the main
+checkout with signoff/pending empty::
+
+    PASS  lvs          10 of 10 items passed, 1299 s
+    PASS  electrical   28 of 28 items passed, 1719 s
+    PASS  parasitics   3 of 3 items passed, 1722 s
+    PASS  slack        57 of 57 items passed, 1724 s
+    PASS  routing      6 of 6 items passed, 3785 s
+    PASS  drc          3 of 3 items passed, 4521 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    figures: ... wire_length_um=5.3114e+06 power_mw=99.745 period_ns=8.695 setup_slack_ns=0.050928 hold_slack_ns=0.047198 ...
+    SIGNOFF PASS mapusa_lin: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup at slow in func mode is +0.0509 ns (u_weights, e_m_1 to v_m_2), hold
++0.0472 ns at fast, +0.114 typ, +0.210 slow, in every mode. IR drop 0.0795%
+on VDD and 0.0628% on VSS. Sign-off's clock check: mean insertion 2.315 ns at
+slow, skew 0.279 ns, slew at most 93.8 ps. The picture of R7's final layout
+is runs/r7-final.png.
+
+The project's own checks on R7's layout (``make own-checks views``) pass, and
+each also fails on its broken input: scan flush through all 8 chains (8,060
+flops), the four-state reset check, the clock report (``clk`` 2.276 to 2.574
+ns with 0.298 ns of skew at slow, 1.005 to 1.117 ns at fast, every mode), the
+outline (core and die on the 52% rule, utilization 0.557) and the netlist
+bench (12 runs, 54,035 words identical on the IHP and sky130 netlists). The
+views build, and their checks pass: the GDS and LEF checks, and each Liberty
+model against the flat layout within 0.05 ns without derates (largest
+difference 0.031 ns at slow).
+
+R7 was built in steps from the main checkout's stage databases, not by one
+``make signoff`` from a clean checkout; that run is the release's.

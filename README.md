@@ -10,19 +10,16 @@ a uniform grid of the axis and streams it to the range FFT at one word per
 cycle. This repository ports the block from sky130 to IHP SG13G2 at 115 MHz;
 the sky130 build of the same RTL is kept as a synthesized reference at 100 MHz.
 
-![Final layout, run R5](runs/r5-final.png)
+![Final layout, run R7](runs/r7-final.png)
 
-The design is **not signed off**. Run R5 (RTL of 6e47c86, flow of c543ebe)
-took it through routing, the ECO and its repair, the GDS and the full sign-off
-run in every mode and corner: SIGNOFF FAIL. One SRAM data pin is 0.023 ns over
-its slew limit at the slow corner (electrical, listed in signoff/pending), and
-the slack check failed only on the pending rows of earlier runs' misses, which
-R5 no longer has and which are now removed. Setup and hold are met in every
-mode and corner, and 27 checks pass, among them DRC (no marker), LVS, antenna,
-IR and clocks. The project's own checks ran on the same layout and pass. The
-fix for the slew miss is committed (flow/eco_fix.tcl, run R6), but it is not
-good yet: on R6 sign-off's electrical, slack and antenna checks pass, and its
-parasitics and LVS checks find the new buffer's net open at the SRAM pin.
+Run R7 (RTL of 6e47c86, flow of 8ab84ae) is **signed off**: the full
+sign-off run on its GDS, in every mode and corner, ends SIGNOFF PASS with 29
+checks passed and none failed, and signoff/pending is empty. Setup is met by
++0.051 ns at the slow corner and hold by +0.047 ns at the fast corner; DRC,
+LVS, antenna, IR, electrical and the clock checks pass. The project's own
+checks pass on the same layout. R7 was built stage by stage in one working
+checkout. Release 1.0 is not made yet, because it needs one `make signoff`
+from a clean checkout followed by `signoff run --release` (see Open below).
 
 RTL freeze: the RTL of commit 6e47c86 is frozen. The 52% rule gives for its
 netlist a core of 2,948.16 x 1,474.20 um (4.346 mm2) and a die of
@@ -31,30 +28,30 @@ report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures from run R5 (RTL of 6e47c86, flow of c543ebe) unless stated; run
+Figures from run R7 (RTL of 6e47c86, flow of 8ab84ae) unless stated; run
 names as in runs/index.rst. Timing is sign-off's, on the extracted final
 layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 0.25 ns uncertainty | setup WNS +0.051 ns, func mode, slow corner; +2.077 typ, +2.803 fast | R5 |
-| AXI clock | 57.5 MHz, divided from clk | met (sign-off slack check, every mode and corner) | R5 |
-| scan shift | 25 MHz, own mode | worst setup in shift mode +1.229 ns at slow | R5 |
-| hold | 50 ps uncertainty, every corner and mode | +0.047 ns at fast, +0.114 typ, +0.210 slow | R5 |
-| electrical | Liberty slew, capacitance and fanout limits | one pin over: SRAM `A_DIN[17]` of `u_bank1_phase_odd`, 0.619 ns against 0.595 ns at slow, **missed** | R5 |
-| throughput | one output per cycle, frame_cycles 1,024 | 1,024 | R5 sign-off bench |
-| dropped sweeps, back-to-back with 64-cycle retrace | 0 | 0 at the largest grid offset | R5 sign-off bench |
-| write-side latency | at most 28 cycles, pins to phase-axis write | 22 cycles by design; frame follows the last sample by 97 cycles at the largest offset | R5 sign-off bench |
-| size | about 130,000 logic cells (corrected from 31,000), at most 260,000 | 128,040 logic cells (sign-off size check) | R5 |
-| outline | 2:1 at 52% starting utilization | core 2,948.16 x 1,474.20 um, die 2,978.88 x 1,489.32 um (4.437 mm2, within the goal of 4.39 to 4.48 mm2) | R5 |
-| pins | ADC west, FFT east, AXI north, clk south-west | held by scripts/check_floorplan.tcl; every pin shape inside the die | CI, R5 |
-| layers | Metal1 to TopMetal1 | routed on Metal2 to TopMetal1 (sign-off routing check) | R5 |
-| insertion delay, skew | at most 2.7 ns, 0.6 ns | clk 2.276 to 2.574 ns, skew 0.298 ns at slow; 1.005 to 1.117 ns at fast (extracted, every mode) | R5 |
-| IR drop | 3% per rail | 0.954 mV (0.08%) on VDD, 0.753 mV (0.06%) on VSS, static (feed points at the assumed SoC TopMetal2 crossings) | R5 |
-| DRC, LVS | clean, no waiver | no DRC marker (SRAMs as black boxes, density not checked); LVS clean | R5 |
-| testbench on both netlists | bit-identical streams, sky130 and IHP | 12 runs, 54,035 words identical | R5 |
-| coverage | 90% lines and branches | 99.9% lines, 98.8% branches (sign-off coverage) | R5 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (sign-off mutants) | R5 |
+| core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 0.25 ns uncertainty | setup WNS +0.051 ns, func mode, slow corner; +2.077 typ, +2.803 fast | R7 |
+| AXI clock | 57.5 MHz, divided from clk | met (sign-off slack check, every mode and corner) | R7 |
+| scan shift | 25 MHz, own mode | worst setup in shift mode +1.229 ns at slow | R7 |
+| hold | 50 ps uncertainty, every corner and mode | +0.047 ns at fast, +0.114 typ, +0.210 slow | R7 |
+| electrical | Liberty slew, capacitance and fanout limits | met at every corner (sign-off electrical check, 28 items) | R7 |
+| throughput | one output per cycle, frame_cycles 1,024 | 1,024 | R7 sign-off bench |
+| dropped sweeps, back-to-back with 64-cycle retrace | 0 | 0 at the largest grid offset | R7 sign-off bench |
+| write-side latency | at most 28 cycles, pins to phase-axis write | 22 cycles by design; frame follows the last sample by 97 cycles at the largest offset | R7 sign-off bench |
+| size | about 130,000 logic cells (corrected from 31,000), at most 260,000 | 128,040 logic cells (sign-off size check) | R7 |
+| outline | 2:1 at 52% starting utilization | core 2,948.16 x 1,474.20 um, die 2,978.88 x 1,489.32 um (4.437 mm2, within the goal of 4.39 to 4.48 mm2) | R7 |
+| pins | ADC west, FFT east, AXI north, clk south-west | held by scripts/check_floorplan.tcl; every pin shape inside the die | CI, R7 |
+| layers | Metal1 to TopMetal1 | routed on Metal2 to TopMetal1 (sign-off routing check) | R7 |
+| insertion delay, skew | at most 2.7 ns, 0.6 ns | clk 2.276 to 2.574 ns, skew 0.298 ns at slow; 1.005 to 1.117 ns at fast (extracted, every mode) | R7 |
+| IR drop | 3% per rail | 0.954 mV (0.08%) on VDD, 0.753 mV (0.06%) on VSS, static (feed points at the assumed SoC TopMetal2 crossings) | R7 |
+| DRC, LVS | clean, no waiver | no DRC marker (SRAMs as black boxes, density not checked); LVS clean | R7 |
+| testbench on both netlists | bit-identical streams, sky130 and IHP | 12 runs, 54,035 words identical | R7 |
+| coverage | 90% lines and branches | 99.9% lines, 98.8% branches (sign-off coverage) | R7 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (sign-off mutants) | R7 |
 
 ## Status
 
@@ -71,40 +68,41 @@ Closed:
 - Setup and hold: R3 missed setup by 0.777 ns on long resampler nets that
   placement parasitics hid, and hold by 0.024 ns at the SRAM address pins.
   Repair after global routing on layer capacitance fitted to the kit's
-  extraction (R4), then the ECO on the routed layout (R5), met both.
+  extraction (R4), then the ECO on the routed layout (R5 and R7), met both.
 - The ECO stage is on by default. It reads an extraction of the routed layout
-  made in a session of its own, whose slack equals sign-off's to 0.1 ps; the
-  partly routed trunk nets that R3's ECO left are rerouted and checked by a
-  second extraction.
+  made in a session of its own, whose slack equals sign-off's to 0.1 ps. Its
+  repair step reroutes the trunk nets that the ECO's routing leaves partly
+  routed, repairs design rules on the extraction of the ECO's result and
+  routes the nets that this creates (R7). A complete extraction afterwards
+  fails the stage on any partly routed or unrouted net.
 - The trunk's layers: the reason it stays on the router's layers is given with
   trials G1 and G2 in the plan's section on the clock structure.
 - Hand-off views: `make views` builds GDS, LEF, Liberty at three corners,
   netlists, SPEF and SDC, and checks each (doc/integration.rst).
 - sky130 reference sign-off without layout (run S1): 155,172 logic cells.
-- The project's own checks pass on R5's layout: scan flush through 8 chains,
-  four-state reset, insertion delay and skew, outline, and the netlist bench.
+- Sign-off: R7 ends SIGNOFF PASS (runs/r5-eco.rst, section R7), and the
+  project's own checks pass on R7's layout: scan flush through 8 chains,
+  four-state reset, insertion delay and skew, outline, the netlist bench and
+  the views' model checks.
 
 Open:
-- Electrical: one SRAM data pin over its slew limit in R5 (signoff/pending).
-  The ECO's repair_design sized a buffer that it had inserted on wire-load
-  estimates. flow/eco_fix.tcl now repairs design rules again on the
-  extraction of the ECO's result. Run R6 applied it: sign-off's electrical,
-  slack and antenna checks then pass, but the net of the added buffer is open
-  at the SRAM pin (sign-off parasitics and LVS), which the flow's own
-  extraction check did not report (runs/r5-eco.rst). Both are open. Note that
-  the flow at this commit builds R6's layout; R5's layout is built by the flow
-  of c543ebe.
-- Release 1.0 has not been made: `make signoff` from a clean checkout takes
-  about six hours on 8 threads, and the last full run (R5) is not signed off.
-  A build from a clean checkout of 40d2cfc with build/ empty wrote timing
-  reports byte-identical to R4's after placement, the tree and the repair at
-  global route; its detailed routing had not finished at this commit.
+- Release 1.0 has not been made. It needs `make signoff` from a clean
+  checkout with build/ empty (about six hours on 8 threads) and then
+  `signoff run signoff/mapusa_lin.toml --release`. R7 is the layout that such
+  a build is expected to reproduce. A build from a clean checkout of 40d2cfc
+  wrote timing reports byte-identical to R4's through the repair at global
+  route, but no clean build has yet reached the final layout.
 - The placement splits the resampler's walk across about 600 um; the long nets
   are buffered rather than the cells pulled together.
 - The layout has no metal or active density fill, which sign-off's DRC did
   not check.
 - The Liberty models carry no derates; with the 5% derates the model and the
   flat layout differ by up to 0.24 ns at slow (doc/integration.rst).
+- The views' model check compares each Liberty model with the flat layout
+  port group by port group, and a model written with the SDC's driving cells
+  kept still passes it (tried once on R3), because the driver moves the ports
+  by only 25 to 55 ps.
+- Sign-off's faults check is not applicable: no [[fault]] entry is listed.
 - TAPS 5 and 6 Lagrange constants are coarse (the model is within 1.64 LSB of
   exact).
 - Mutant 97 is caught only by the long saturation test, outside the sign-off
