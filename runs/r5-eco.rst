@@ -238,5 +238,13 @@ views build, and their checks pass: the GDS and LEF checks, and each Liberty
 model against the flat layout within 0.05 ns without derates (largest
 difference 0.031 ns at slow).
 
+As a trial of the release bars, ``signoff run signoff/mapusa_lin.toml
+--release -j 6`` ran on R7 too (its own output folder, 56 minutes). It ends
+``SIGNOFF PASS mapusa_lin: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``; its record check compares the 19 figures with R7's row set
+in runs/signoff.csv and passes. As the help of the sign-off command states, a
+release run of over 10,000 cells leaves out the kit's extra DRC rules. This is
+not the release, which must follow a clean build.
+
 R7 was built in steps from the main checkout's stage databases, not by one
 ``make signoff`` from a clean checkout; that run is the release's.
