@@ -200,6 +200,17 @@ run did not reach that step.
      - 0; no antenna net
      - 128,040 logic cells (sign-off size); 5.31 m of wire
      - r5-eco.rst
+   * - R8
+     - ``make -k signoff`` from a clean checkout of 84dd219 (flow of 8ab84ae),
+       build/ empty
+     - GDS; sign-off stopped in DRC by the landing, 26 checks passed before
+     - +0.051 (extracted, flow)
+     - 0
+     - +0.210 slow (flow)
+     - none
+     - not finished
+     - same layout as R7 but for 0.42 um of the clk pin's stub
+     - r8-clean-build.rst
    * - G1
      - trunk alone on Metal5 to TopMetal1 at global route, from R4's tree
      - global route, stopped

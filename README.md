@@ -87,11 +87,13 @@ Closed:
 
 Open:
 - Release 1.0 has not been made. It needs `make signoff` from a clean
-  checkout with build/ empty (about six hours on 8 threads) and then
-  `signoff run signoff/mapusa_lin.toml --release`. R7 is the layout that such
-  a build is expected to reproduce. A build from a clean checkout of 40d2cfc
-  wrote timing reports byte-identical to R4's through the repair at global
-  route, but no clean build has yet reached the final layout.
+  checkout with build/ empty and then `signoff run signoff/mapusa_lin.toml
+  --release`, about seven hours in all on 8 threads. Run R8 is such a build
+  (runs/r8-clean-build.rst): it reached the GDS in 4 h 23 min with the same
+  layout as R7 except for 0.42 um of the `clk` pin's stub. Its sign-off run
+  had passed 26 checks, and DRC was still running, when this commit was
+  landed, which ended the run, so R8 has no verdict. `signoff run --release`
+  on R7's layout passes as a trial.
 - The placement splits the resampler's walk across about 600 um; the long nets
   are buffered rather than the cells pulled together.
 - The layout has no metal or active density fill, which sign-off's DRC did
