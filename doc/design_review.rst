@@ -176,3 +176,78 @@ Second review
        gets zero weight, with ``FADE_M``.
      - ``fades``: medium fade at ``r_ms = r_lm = 8``, exact to the model, no
        slip against the true phase in the model check.
+
+Planted faults
+--------------
+
+Each case below is planted again, as a patch under tests/faults/, by
+sign-off's faults check (signoff/mapusa_lin.faults.toml). The check passes
+when the named bench run fails on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - patch
+     - what it brings back
+     - bench run that fails
+   * - R1
+     - ``unwrap_across_sweeps``
+     - no clear at sample 0, so the unwrap accumulators run across sweeps
+     - ``phases``
+   * - R2
+     - ``write_side_input_gating``
+     - the measurement delay line moves only when a new sample enters
+     - ``latency``
+   * - R3
+     - ``release_after_output``
+     - the bank is released after the output FIFO's last word, not after the
+       walk's last read
+     - ``workload``
+   * - R4
+     - ``core_reset_clears_axi``
+     - ``rst_n`` also resets the AXI domain
+     - ``resets``
+   * - R5
+     - ``axis_range_unreported``
+     - the axis range event never sets its status bit
+     - ``range``
+   * - R10
+     - ``status_on_axi_clock``
+     - status bits and counters clocked by ``clk_axi``
+     - ``regs``
+   * - R12
+     - ``config_split_reset``
+     - ``MAG_MIN`` cleared asynchronously by the AXI reset, the other
+       configuration registers at the next ``clk_axi`` edge
+     - ``crossings``
+   * - R13
+     - ``short_fade_no_repeat``
+     - a faded short sample is differenced like any other
+     - ``fades``
+   * - S1
+     - ``fade_stale_phase``
+     - the stored phase of a faded short sample is its own, not the
+       extrapolated one
+     - ``fades``
+   * - S4
+     - ``start_fade_kept``
+     - a sweep with a faded sample 0 is kept, with no ``START_FADE``
+     - ``regs``
+   * - S5
+     - ``medium_fade_resolve``
+     - a faded medium sample still places the long arm's cycle count
+     - ``fades``
+
+The R12 case as first written, with every configuration register cleared
+asynchronously, is not caught by the bench (tests/faults/probes/). A
+zero-delay simulation clears every register at the same instant, so the mix
+of old and reset values that clock skew gives cannot appear, and the split
+reset above stands in for it. The S2 case (probe
+``core_reset_asynchronous``: the core reset asserts with ``rst_n`` while
+``s_axi_aclk`` runs two more cycles) is not caught either. Its hazards, a
+runt clock pulse and a counter cleared just before a ``clk_axi`` edge, need
+gate delays. At the ports it would show only as an earlier fall of ``irq``
+with a status bit set, which the ``resets`` run does not arrange. R6 to R9
+and R11 are covered by implementation runs, figures and the model check, and
+have no RTL fault to plant.

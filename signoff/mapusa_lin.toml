@@ -1,4 +1,4 @@
-include = ["signoff/mapusa_lin.limits.toml", "signoff/mapusa_lin.power.toml"]
+include = ["signoff/mapusa_lin.limits.toml", "signoff/mapusa_lin.power.toml", "signoff/mapusa_lin.faults.toml"]
 design = "design.json"
 patience = 4
 
