@@ -248,6 +248,6 @@ reset above stands in for it. The S2 case (probe
 ``s_axi_aclk`` runs two more cycles) is not caught either. Its hazards, a
 runt clock pulse and a counter cleared just before a ``clk_axi`` edge, need
 gate delays. At the ports it would show only as an earlier fall of ``irq``
-with a status bit set, which the ``resets`` run does not arrange. R6 to R9
-and R11 are covered by implementation runs, figures and the model check, and
-have no RTL fault to plant.
+with a status bit set, which the ``resets`` run does not arrange. R6, R7, R9
+and R11 rest on implementation runs, the bench's figures and the model check,
+and R8 on the latency measurement. None of these is planted.

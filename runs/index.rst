@@ -201,14 +201,15 @@ run did not reach that step.
      - 128,040 logic cells (sign-off size); 5.31 m of wire
      - r5-eco.rst
    * - R8
-     - ``make -k signoff`` from a clean checkout of 84dd219 (flow of 8ab84ae),
-       build/ empty
-     - GDS; sign-off stopped in DRC by the landing, 26 checks passed before
-     - +0.051 (extracted, flow)
+     - ``make -k signoff`` in a fresh clone with build/ empty (stages from the
+       inputs of 84dd219, sign-off and checks at 58880c3), then ``signoff run
+       --release``: release 1.0
+     - GDS, full sign-off and release: SIGNOFF PASS
+     - +0.051 (extracted)
      - 0
-     - +0.210 slow (flow)
+     - +0.047 fast, +0.210 slow, every mode
      - none
-     - not finished
+     - 0; no antenna net
      - same layout as R7 but for 0.42 um of the clk pin's stub
      - r8-clean-build.rst
    * - G1
@@ -247,3 +248,19 @@ Checks of the project's own scripts on deliberately bad inputs:
      - P3 database with one macro turned and one ADC pin moved north
      - exit 1, both faults reported
      - c1-floorplan-check-bad-input.rst
+
+Sign-off checks run alone, on RTL only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - input
+     - result
+     - record
+   * - F1
+     - ``signoff run --only faults``
+     - eleven design-review faults as patches (bc4fe77)
+     - 11 of 11 caught, each by its named bench run; two probes not caught
+     - f1-faults.rst

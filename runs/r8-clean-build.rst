@@ -1,12 +1,17 @@
-R8: build from a clean checkout
-===============================
+R8: build from a clean checkout, release 1.0
+=============================================
 
 R8 is ``make -k signoff`` (8 threads, the Makefile's default) in a fresh
-clone with build/ empty and an empty HOME. The clone was made at 8ab84ae and
-brought forward to 84dd219 before the ECO stage started. The commits in
-between change only the README, run records, runs/signoff.csv and
-signoff/pending, none of which a stage reads, so every stage of R8 saw the
-inputs of 84dd219.
+clone with build/ empty and an empty HOME, followed by ``signoff run
+signoff/mapusa_lin.toml --release`` in the same clone. It is release 1.0.
+
+Build to the GDS
+----------------
+
+The clone was made at 8ab84ae and brought forward to 84dd219 before the ECO
+stage started. The commits in between change only the README, run records,
+runs/signoff.csv and signoff/pending, none of which a stage reads, so every
+stage of R8 saw the inputs of 84dd219.
 
 Stage times, from the file dates of the stage databases:
 
@@ -45,12 +50,101 @@ The complete extraction after the repair step gives setup WNS +0.0509 ns, TNS
 0 and hold WNS +0.2099 ns at slow, with no partly routed or unrouted net.
 Single endpoints differ from R7 by 0.01 ns at most.
 
-Sign-off. The Makefile's ``signoff run signoff/mapusa_lin.toml`` started at
-about 01:21 on R8's GDS. Before this record was landed, 26 checks had passed
-(design, size, placement, structure, antenna, equiv, bench, parasitics,
-electrical, slack, corners, coverage, crossings, grid, gatesim, macros,
-mutants, power, exceptions, constrained, clocks, sdc, lvs, rtl, ir and
-routing), and lock was not applicable because the clone has no lock folder
-beside it. DRC was still running (R7's took 75 minutes). Landing ended the
-run, so R8 has no verdict. The own checks, the saturation test and the views
-had not started. ``signoff run --release`` has not run on R8.
+The first sign-off run started at about 01:21 on R8's GDS. It had passed 26
+checks, with DRC still running, when the landing of 58880c3 ended it.
+
+Sign-off, own checks and views
+------------------------------
+
+We brought the clone forward to 58880c3 (README, run records and the
+integration notes only) and ran ``make -k signoff`` again in it, from 02:50.
+Every stage key is a hash of the stage's inputs, and none had changed, so make
+rebuilt no stage. It ran the early sky130 check, the sign-off run, the own
+checks, the saturation test and the views, and ended with exit code 0 at
+04:38. The lock folder was linked beside the clone, as it stands beside the
+working checkout, so the lock check compared the limits files this time.
+
+================================  ===========  ==========
+step                              ended        time
+================================  ===========  ==========
+early sky130 check                02:52        2 min
+signoff run (DRC with extra)      03:57        1 h 5 min
+own checks                        04:15        18 min
+saturation test                   04:25        10 min
+views and their checks            04:38        13 min
+================================  ===========  ==========
+
+Sign-off's verdict::
+
+    PASS  drc          3 of 3 items passed, 3892 s
+            note: density was not checked
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mapusa_lin: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures differ from R7's only through the shorter ``clk`` stub: wire
+length by 0.42 um, clock arrivals by 0.08 ps at most and slacks by 0.1 ps at
+most (report.json of both runs compared figure by figure).
+
+==========================  =====================  =====================
+figure                      R7                     R8
+==========================  =====================  =====================
+setup, slow, func           +0.050928 ns           +0.050929 ns
+hold, fast                  +0.047198 ns           +0.047198 ns
+hold, typical               +0.113963 ns           +0.113963 ns
+hold, slow                  +0.209891 ns           +0.209891 ns
+clock skew (sign-off)       0.279 ns               0.279 ns
+IR drop, VDD and VSS        0.0795%, 0.0628%       0.0795%, 0.0628%
+DRC markers                 0                      0
+logic cells                 128,040                128,040
+wire length                 5.311 m                5.311 m
+==========================  =====================  =====================
+
+The own checks, each also run on its broken input, which it rejected:
+
+* scan flush: 8 chains, 8,060 flops, Verilator from all ones and random, and
+  Icarus (``SCAN FLUSH PASS``)
+* four-state reset check passes, and fails with the reset of ``fft_valid``
+  removed
+* clock report: ``clk`` 2.276 to 2.574 ns, skew 0.298 ns at slow, 1.005 to
+  1.117 ns at fast, in every mode (``clk_axi`` 2.344 to 2.421 ns at slow)
+* outline: core 2,948.16 x 1,474.20 um, utilization 0.557
+* netlist bench on the release netlists: ``NETBENCH PASS 12 runs, 54035
+  words identical`` between the final IHP netlist and the sky130 netlist
+* saturation test: ``BENCH PASS`` after 67,181,038 cycles
+
+The views build and pass their checks (GDS, LEF, and the model at three
+corners). The pin table that scripts/pin_table.tcl prints from R8's final
+database equals R7's, and every port-group slack in the model checks is within
+1 ps of R7's. The largest difference between model and flat layout without
+derates is 0.031, 0.017 and 0.009 ns at slow, typical and fast, as in R7.
+The layout picture that scripts/layout_picture.tcl draws from R8's final
+database is byte for byte runs/r7-final.png, so it is not committed again.
+
+Release run
+-----------
+
+``signoff run signoff/mapusa_lin.toml --release`` ran in the same clone at
+58880c3 from 04:38 to 05:12 (33 minutes, the tool's default thread count), on
+the layout, netlists and build of the ``make signoff`` above::
+
+    PASS  lvs          10 of 10 items passed, 1321 s
+    PASS  drc          3 of 3 items passed, 1381 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mapusa_lin: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its report says ``release: true``, and its figures equal those of the
+``make signoff`` run. The extra DRC rules that a release of this size leaves
+out passed in that run. This is release 1.0, at commit 58880c3.
+
+What was not checked
+--------------------
+
+* Density: sign-off's DRC does not check it, and the layout has no metal or
+  active density fill beyond the filler and decap cells.
+* The faults check was not applicable in both runs, because 58880c3 lists
+  no [[fault]] entry. The entries added afterwards (bc4fe77) were run alone
+  as F1.
+* runs/signoff.csv holds R7's figures. R8's lie within the record check's 2%,
+  so it was not written again.

@@ -10,16 +10,22 @@ a uniform grid of the axis and streams it to the range FFT at one word per
 cycle. This repository ports the block from sky130 to IHP SG13G2 at 115 MHz;
 the sky130 build of the same RTL is kept as a synthesized reference at 100 MHz.
 
-![Final layout, run R7](runs/r7-final.png)
+![Final layout, release 1.0 (run R8)](runs/r7-final.png)
 
-Run R7 (RTL of 6e47c86, flow of 8ab84ae) is **signed off**: the full
-sign-off run on its GDS, in every mode and corner, ends SIGNOFF PASS with 29
-checks passed and none failed, and signoff/pending is empty. Setup is met by
-+0.051 ns at the slow corner and hold by +0.047 ns at the fast corner; DRC,
-LVS, antenna, IR, electrical and the clock checks pass. The project's own
-checks pass on the same layout. R7 was built stage by stage in one working
-checkout. Release 1.0 is not made yet, because it needs one `make signoff`
-from a clean checkout followed by `signoff run --release` (see Open below).
+**Release 1.0 is commit 58880c3.** Run R8 built it with `make -k signoff` in
+a fresh clone with build/ and HOME empty, and then ran `signoff run
+signoff/mapusa_lin.toml --release` on the result. The make ran in two
+sittings, because a landing ended the first one during sign-off's DRC. The
+first built every stage to the GDS from the inputs of 84dd219. The second,
+at 58880c3, whose commits in between touch only documents and run records,
+found every content-keyed stage up to date, rebuilt none, and ran sign-off,
+the own checks, the saturation test and the views. Both sign-off runs of
+58880c3 end SIGNOFF PASS, with nothing failed and signoff/pending empty
+(runs/r8-clean-build.rst). Setup is met by +0.051 ns at the slow corner and
+hold by +0.047 ns at the fast corner; DRC, LVS, antenna, IR, electrical and
+the clock checks pass. R8's layout is R7's but for 0.42 um of the `clk` pin's
+stub, and the picture drawn from R8 is byte for byte the one above, drawn
+from R7.
 
 RTL freeze: the RTL of commit 6e47c86 is frozen. The 52% rule gives for its
 netlist a core of 2,948.16 x 1,474.20 um (4.346 mm2) and a die of
@@ -28,30 +34,30 @@ report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures from run R7 (RTL of 6e47c86, flow of 8ab84ae) unless stated; run
-names as in runs/index.rst. Timing is sign-off's, on the extracted final
+Figures from run R8, release 1.0 (commit 58880c3: RTL of 6e47c86, flow of
+8ab84ae) unless stated; run names as in runs/index.rst. Timing is sign-off's, on the extracted final
 layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 0.25 ns uncertainty | setup WNS +0.051 ns, func mode, slow corner; +2.077 typ, +2.803 fast | R7 |
-| AXI clock | 57.5 MHz, divided from clk | met (sign-off slack check, every mode and corner) | R7 |
-| scan shift | 25 MHz, own mode | worst setup in shift mode +1.229 ns at slow | R7 |
-| hold | 50 ps uncertainty, every corner and mode | +0.047 ns at fast, +0.114 typ, +0.210 slow | R7 |
-| electrical | Liberty slew, capacitance and fanout limits | met at every corner (sign-off electrical check, 28 items) | R7 |
-| throughput | one output per cycle, frame_cycles 1,024 | 1,024 | R7 sign-off bench |
-| dropped sweeps, back-to-back with 64-cycle retrace | 0 | 0 at the largest grid offset | R7 sign-off bench |
-| write-side latency | at most 28 cycles, pins to phase-axis write | 22 cycles by design; frame follows the last sample by 97 cycles at the largest offset | R7 sign-off bench |
-| size | about 130,000 logic cells (corrected from 31,000), at most 260,000 | 128,040 logic cells (sign-off size check) | R7 |
-| outline | 2:1 at 52% starting utilization | core 2,948.16 x 1,474.20 um, die 2,978.88 x 1,489.32 um (4.437 mm2, within the goal of 4.39 to 4.48 mm2) | R7 |
-| pins | ADC west, FFT east, AXI north, clk south-west | held by scripts/check_floorplan.tcl; every pin shape inside the die | CI, R7 |
-| layers | Metal1 to TopMetal1 | routed on Metal2 to TopMetal1 (sign-off routing check) | R7 |
-| insertion delay, skew | at most 2.7 ns, 0.6 ns | clk 2.276 to 2.574 ns, skew 0.298 ns at slow; 1.005 to 1.117 ns at fast (extracted, every mode) | R7 |
-| IR drop | 3% per rail | 0.954 mV (0.08%) on VDD, 0.753 mV (0.06%) on VSS, static (feed points at the assumed SoC TopMetal2 crossings) | R7 |
-| DRC, LVS | clean, no waiver | no DRC marker (SRAMs as black boxes, density not checked); LVS clean | R7 |
-| testbench on both netlists | bit-identical streams, sky130 and IHP | 12 runs, 54,035 words identical | R7 |
-| coverage | 90% lines and branches | 99.9% lines, 98.8% branches (sign-off coverage) | R7 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (sign-off mutants) | R7 |
+| core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 0.25 ns uncertainty | setup WNS +0.051 ns, func mode, slow corner; +2.077 typ, +2.803 fast | R8 |
+| AXI clock | 57.5 MHz, divided from clk | met (sign-off slack check, every mode and corner) | R8 |
+| scan shift | 25 MHz, own mode | worst setup in shift mode +1.229 ns at slow | R8 |
+| hold | 50 ps uncertainty, every corner and mode | +0.047 ns at fast, +0.114 typ, +0.210 slow | R8 |
+| electrical | Liberty slew, capacitance and fanout limits | met at every corner (sign-off electrical check, 28 items) | R8 |
+| throughput | one output per cycle, frame_cycles 1,024 | 1,024 | R8 sign-off bench |
+| dropped sweeps, back-to-back with 64-cycle retrace | 0 | 0 at the largest grid offset | R8 sign-off bench |
+| write-side latency | at most 28 cycles, pins to phase-axis write | 22 cycles by design; frame follows the last sample by 97 cycles at the largest offset | R8 sign-off bench |
+| size | about 130,000 logic cells (corrected from 31,000), at most 260,000 | 128,040 logic cells (sign-off size check) | R8 |
+| outline | 2:1 at 52% starting utilization | core 2,948.16 x 1,474.20 um, die 2,978.88 x 1,489.32 um (4.437 mm2, within the goal of 4.39 to 4.48 mm2) | R8 |
+| pins | ADC west, FFT east, AXI north, clk south-west | held by scripts/check_floorplan.tcl; every pin shape inside the die | CI, R8 |
+| layers | Metal1 to TopMetal1 | routed on Metal2 to TopMetal1 (sign-off routing check) | R8 |
+| insertion delay, skew | at most 2.7 ns, 0.6 ns | clk 2.276 to 2.574 ns, skew 0.298 ns at slow; 1.005 to 1.117 ns at fast (extracted, every mode) | R8 |
+| IR drop | 3% per rail | 0.954 mV (0.08%) on VDD, 0.753 mV (0.06%) on VSS, static (feed points at the assumed SoC TopMetal2 crossings) | R8 |
+| DRC, LVS | clean, no waiver | no DRC marker (SRAMs as black boxes, density not checked); LVS clean | R8 |
+| testbench on both netlists | bit-identical streams, sky130 and IHP | 12 runs, 54,035 words identical | R8 |
+| coverage | 90% lines and branches | 99.9% lines, 98.8% branches (sign-off coverage) | R8 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (sign-off mutants) | R8 |
 
 ## Status
 
@@ -80,20 +86,17 @@ Closed:
 - Hand-off views: `make views` builds GDS, LEF, Liberty at three corners,
   netlists, SPEF and SDC, and checks each (doc/integration.rst).
 - sky130 reference sign-off without layout (run S1): 155,172 logic cells.
-- Sign-off: R7 ends SIGNOFF PASS (runs/r5-eco.rst, section R7), and the
-  project's own checks pass on R7's layout: scan flush through 8 chains,
-  four-state reset, insertion delay and skew, outline, the netlist bench and
-  the views' model checks.
+- Sign-off: R7 ends SIGNOFF PASS (runs/r5-eco.rst, section R7), and so does
+  R8, the build of a clean checkout by one `make signoff`, in which the
+  project's own checks pass too: scan flush through 8 chains, four-state
+  reset, insertion delay and skew, outline, the netlist bench on the release
+  netlists and the views' model checks (runs/r8-clean-build.rst).
+- Release 1.0 (commit 58880c3): `signoff run signoff/mapusa_lin.toml
+  --release` on R8 ends SIGNOFF PASS. At a release of over 10,000 cells the
+  kit's extra DRC rules are left out. R8's `make signoff` ran them, and they
+  passed.
 
 Open:
-- Release 1.0 has not been made. It needs `make signoff` from a clean
-  checkout with build/ empty and then `signoff run signoff/mapusa_lin.toml
-  --release`, about seven hours in all on 8 threads. Run R8 is such a build
-  (runs/r8-clean-build.rst): it reached the GDS in 4 h 23 min with the same
-  layout as R7 except for 0.42 um of the `clk` pin's stub. Its sign-off run
-  had passed 26 checks, and DRC was still running, when this commit was
-  landed, which ended the run, so R8 has no verdict. `signoff run --release`
-  on R7's layout passes as a trial.
 - The placement splits the resampler's walk across about 600 um; the long nets
   are buffered rather than the cells pulled together.
 - The layout has no metal or active density fill, which sign-off's DRC did
@@ -104,7 +107,15 @@ Open:
   port group by port group, and a model written with the SDC's driving cells
   kept still passes it (tried once on R3), because the driver moves the ports
   by only 25 to 55 ps.
-- Sign-off's faults check is not applicable: no [[fault]] entry is listed.
+- Sign-off's faults check now plants eleven design-review faults, and run
+  alone it catches all of them (run F1, runs/f1-faults.rst). It has not yet
+  been part of a full sign-off run, since release 1.0 listed no fault.
+- Two faults of the design review are not caught by the bench, because their
+  hazards need gate delays: R12 as first written (every configuration
+  register cleared asynchronously; a split reset stands in for it) and S2 (the
+  core reset asserting while `s_axi_aclk` still runs). Both patches are kept
+  under tests/faults/probes/ (doc/design_review.rst, section on planted
+  faults).
 - TAPS 5 and 6 Lagrange constants are coarse (the model is within 1.64 LSB of
   exact).
 - Mutant 97 is caught only by the long saturation test, outside the sign-off
