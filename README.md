@@ -106,7 +106,11 @@ Open:
 - The views' model check compares each Liberty model with the flat layout
   port group by port group, and a model written with the SDC's driving cells
   kept still passes it (tried once on R3), because the driver moves the ports
-  by only 25 to 55 ps.
+  by only 25 to 55 ps. A comparison of the forwarded clock's arrival at
+  `s_axi_aclk` was tried on R7 and dropped: the good slow model puts it
+  0.033 ns earlier than the flat layout (2.335 against 2.367 ns, no derates),
+  more than a kept driver would add, and in an OpenSTA session of the model a
+  driving cell on `clk` did not move that arrival at all.
 - Sign-off's faults check now plants eleven design-review faults, and run
   alone it catches all of them (run F1, runs/f1-faults.rst). It has not yet
   been part of a full sign-off run, since release 1.0 listed no fault.
