@@ -41,5 +41,6 @@ Two probes under tests/faults/probes/ are not caught. With each applied,
   design takes ``fft_valid`` low two edges after ``rst_n`` falls, before the
   core reset, and the check failed on the unpatched RTL as well.
 
-The faults check is not yet part of a full sign-off run: release 1.0
-(58880c3) lists no fault, and its runs give faults as not applicable.
+Release 1.0 (58880c3) lists no fault, and its runs give faults as not
+applicable. The full sign-off run at 0abeddd on R8's layout caught all eleven
+(runs/r8-clean-build.rst).

@@ -204,7 +204,8 @@ run did not reach that step.
      - ``make -k signoff`` in a fresh clone with build/ empty (stages from the
        inputs of 84dd219, sign-off and checks at 58880c3), then ``signoff run
        --release``: release 1.0
-     - GDS, full sign-off and release: SIGNOFF PASS
+     - GDS, full sign-off and release: SIGNOFF PASS; sign-off again at
+       0abeddd with the faults check: SIGNOFF PASS, 31 checks
      - +0.051 (extracted)
      - 0
      - +0.047 fast, +0.210 slow, every mode

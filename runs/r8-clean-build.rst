@@ -138,13 +138,30 @@ Its report says ``release: true``, and its figures equal those of the
 ``make signoff`` run. The extra DRC rules that a release of this size leaves
 out passed in that run. This is release 1.0, at commit 58880c3.
 
+Sign-off with the faults check
+------------------------------
+
+After the release, ``signoff run signoff/mapusa_lin.toml --out`` (a folder of
+its own, the tool's default thread count) ran once more in the same clone,
+brought forward to 0abeddd, on R8's layout and build. The commits since
+58880c3 add the eleven fault entries, their patches and documents, and change
+no stage input. It ran from 05:43 to 06:57::
+
+    PASS  drc          3 of 3 items passed, 3851 s
+    PASS  faults       11 of 11 items passed, 561 s
+            note: the project is over 3 GB, so its copies lack 143 built files of over 1 MB; a fault's needs = [paths] adds some
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mapusa_lin: 31 passed; not applicable: frozen, rebuilt, levels
+
+The faults are RTL patches caught by bench runs, which need none of the
+built files left out of the copies.
+
 What was not checked
 --------------------
 
 * Density: sign-off's DRC does not check it, and the layout has no metal or
   active density fill beyond the filler and decap cells.
-* The faults check was not applicable in both runs, because 58880c3 lists
-  no [[fault]] entry. The entries added afterwards (bc4fe77) were run alone
-  as F1.
+* The faults check was not applicable in the runs of 58880c3, which lists no
+  [[fault]] entry. It passed in the later sign-off run at 0abeddd above.
 * runs/signoff.csv holds R7's figures. R8's lie within the record check's 2%,
   so it was not written again.

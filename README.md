@@ -95,6 +95,10 @@ Closed:
   --release` on R8 ends SIGNOFF PASS. At a release of over 10,000 cells the
   kit's extra DRC rules are left out. R8's `make signoff` ran them, and they
   passed.
+- Design-review faults: sign-off's faults check plants eleven of them as RTL
+  patches (tests/faults/), added after release 1.0. A full sign-off run at
+  0abeddd on R8's layout ends SIGNOFF PASS with 31 checks, the faults check
+  among them (11 of 11 caught; runs/r8-clean-build.rst, runs/f1-faults.rst).
 
 Open:
 - The placement splits the resampler's walk across about 600 um; the long nets
@@ -111,9 +115,6 @@ Open:
   0.033 ns earlier than the flat layout (2.335 against 2.367 ns, no derates),
   more than a kept driver would add, and in an OpenSTA session of the model a
   driving cell on `clk` did not move that arrival at all.
-- Sign-off's faults check now plants eleven design-review faults, and run
-  alone it catches all of them (run F1, runs/f1-faults.rst). It has not yet
-  been part of a full sign-off run, since release 1.0 listed no fault.
 - Two faults of the design review are not caught by the bench, because their
   hazards need gate delays: R12 as first written (every configuration
   register cleared asynchronously; a split reset stands in for it) and S2 (the
