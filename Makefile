@@ -3,6 +3,11 @@ SHELL = /bin/bash
 
 THREADS ?= 8
 BUILD ?= build
+
+# Targets run one at a time, each stage on THREADS cores. Several checks share build folders and
+# sign-off's results, and with -j a sub-make also ran the router's fill step beside detailed
+# routing (run R13).
+.NOTPARALLEL:
 RTL_DIR ?= rtl
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -201,7 +206,8 @@ $(DESIGN_DIR)/grt_repaired.odb: $(DESIGN_DIR)/grt.odb $(DESIGN_DIR)/grt_repair.k
 $(DESIGN_DIR)/route.odb: $(DESIGN_DIR)/grt_repaired.odb
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/6_*
 	cp $(DESIGN_DIR)/grt_repaired.odb $(ORFS_RESULTS)/5_1_grt.odb
-	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell
+	$(ROUTE_MAKE) do-5_2_route
+	$(ROUTE_MAKE) do-5_3_fillcell
 	cp $(ORFS_RESULTS)/5_3_fillcell.odb $@
 
 # FINAL DATABASE AND GDS
