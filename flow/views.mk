@@ -35,7 +35,7 @@ VIEWS_OPENROAD = $(OPENROAD) -threads $(VIEWS_THREADS) -no_init -exit
 VIEWS_STA = sta -threads 1 -no_init -exit
 
 .PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-liberty views-check views-readback \
-	views-bad views-check-bad views-check-understated views-readback-bad views-signoff-bad views-stated
+	views-bad views-gds-bad views-check-bad views-check-understated views-readback-bad views-signoff-bad views-stated
 
 views: views-gds views-lef views-netlist views-spef views-sdc views-liberty views-check views-readback views-bad
 
@@ -47,27 +47,28 @@ views-sdc: $(VIEWS_SDC)
 views-liberty: $(VIEWS_LIB)
 views-check: $(VIEWS_REPORTS)/model_gap.rst
 views-readback: $(VIEWS_REPORTS)/readback.rst
-views-bad: views-check-bad views-check-understated views-readback-bad views-signoff-bad
+views-bad: views-gds-bad views-check-bad views-check-understated views-readback-bad views-signoff-bad
 
 # INPUTS
 $(VIEWS_INPUTS): $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef)
 	mkdir -p $(@D)
-	for input in final.odb final.def final.gds; do \
+	for input in final.odb final.def final.gds filled.gds; do \
 		test -s $(VIEWS_LAYOUT)/$$input || { echo "missing $(VIEWS_LAYOUT)/$$input"; exit 1; }; \
 		for spef in $^; do test $$spef -nt $(VIEWS_LAYOUT)/$$input || { echo "$$spef is older than $$input"; exit 1; }; done; \
 	done
-	ls -l --time-style=full-iso $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT)/final.def $(VIEWS_LAYOUT)/final.gds $^ > $@
+	ls -l --time-style=full-iso $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT)/final.def $(VIEWS_LAYOUT)/final.gds \
+		$(VIEWS_LAYOUT)/filled.gds $^ > $@
 
 # GDS
-# The flow's merged GDS with filler and decap cells. A check's report is kept only when it passes,
-# so a failed check runs again.
+# The flow's merged GDS with filler and decap cells and the density fill. A check's report is kept
+# only when it passes, so a failed check runs again.
 $(VIEWS_GDS): $(VIEWS_INPUTS)
 	mkdir -p $(@D)
-	cp $(VIEWS_LAYOUT)/final.gds $@
+	cp $(VIEWS_LAYOUT)/filled.gds $@
 
 $(VIEWS_REPORTS)/gds_check.txt: $(VIEWS_GDS) scripts/views/check_gds.py
 	mkdir -p $(@D)
-	scripts/views/check_gds.py $(VIEWS_GDS) $(VIEWS_LAYOUT)/final.def | tee $@.tmp
+	scripts/views/check_gds.py --filled $(VIEWS_GDS) $(VIEWS_LAYOUT)/final.def | tee $@.tmp
 	mv $@.tmp $@
 
 # LEF
@@ -262,3 +263,11 @@ views-signoff-bad: $(VIEWS_REPORTS)/signoff_match.txt
 	scripts/views/tables.py signoff $(VIEWS_BAD)/signoff_match.txt --timing $(VIEWS_SIGNOFF)/timing \
 		$(VIEWS_BAD)/flat_func_slow_1p08V_125C.tsv; test $$? -eq 1
 	grep -q "^func  *slow_1p08V_125C  *mode  *setup .*FAIL$$" $(VIEWS_BAD)/signoff_match.txt
+
+# The GDS check on the unfilled GDS must fail on fill alone.
+views-gds-bad: $(VIEWS_REPORTS)/gds_check.txt
+	mkdir -p $(VIEWS_BAD)
+	scripts/views/check_gds.py --filled $(VIEWS_LAYOUT)/final.gds $(VIEWS_LAYOUT)/final.def > $(VIEWS_BAD)/gds_check.txt; \
+		test $$? -eq 1
+	test "$$(grep -c "^FAIL fill on" $(VIEWS_BAD)/gds_check.txt)" -eq 7
+	test "$$(grep -c "^FAIL" $(VIEWS_BAD)/gds_check.txt)" -eq 7

@@ -7,6 +7,8 @@ from collections import Counter
 import klayout.db as db
 
 TOP_METAL2 = (134, 0)
+FILL_DATATYPE = 22
+FILL_LAYERS = {"Activ": 1, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 
 
 def def_components(path):
@@ -37,6 +39,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("def_file")
     parser.add_argument("--top", default="mapusa_lin")
+    parser.add_argument("--filled", action="store_true", help="require fill shapes in the top cell on every fill layer")
     args = parser.parse_args()
 
     die, masters = def_components(args.def_file)
@@ -73,6 +76,13 @@ def main():
         count += 1
         shapes.next()
     check("no shape on TopMetal2", count == 0, f"({count} or more)")
+
+    # FILL
+    if args.filled:
+        for name, number in FILL_LAYERS.items():
+            index = layout.find_layer(number, FILL_DATATYPE)
+            shapes = 0 if index is None else top.shapes(index).size()
+            check(f"fill on {name}: {shapes} shapes", shapes > 0)
 
     print(f"GDS CHECK {'FAIL' if failures else 'PASS'}: {len(failures)} failed")
     return 1 if failures else 0
