@@ -331,12 +331,35 @@ own-checks: scan-flush scan-flush-break four-state four-state-bad clock-report c
 fill-checks: fill-check-bad fill-density signoff-density fill-timing fill-timing-bad fill-clock-report
 
 # SIGN-OFF
-# The full sign-off run on the GDS, then the project's own checks and the long bench test. Run it with
-# make -k to get every result when one fails. The hand-off views follow, from sign-off's extraction.
-signoff: signoff-run own-checks fill-checks extra-saturation views
+# After the filled GDS, three lanes run side by side, each a make of its own taking one target at a
+# time with -k: sign-off, the density configuration and the hand-off views from sign-off's
+# extraction; the fill's checks and the clock report on the fill timing's extraction; the other
+# own checks and the long bench test. The density configuration follows sign-off, because the two
+# decks together outgrow the machine's memory.
+SIGNOFF_LANES = $(abspath $(BUILD))/signoff_lanes
+LANE_SIGNOFF = signoff-run signoff-density views
+LANE_FILL = fill-check-bad fill-density fill-timing fill-timing-bad fill-clock-report clock-report clock-report-bad
+LANE_OWN = scan-flush scan-flush-break four-state four-state-bad outline-report outline-report-bad netlist-bench \
+	netlist-bench-bad extra-saturation
+
+signoff: $(DESIGN_DIR)/filled.gds early-sky130
+	mkdir -p $(SIGNOFF_LANES)
+	$(MAKE) --no-print-directory -k $(LANE_SIGNOFF) > $(SIGNOFF_LANES)/signoff.log 2>&1 & signoff=$$!; \
+	$(MAKE) --no-print-directory -k THREADS=4 $(LANE_FILL) > $(SIGNOFF_LANES)/fill.log 2>&1 & fill=$$!; \
+	$(MAKE) --no-print-directory -k THREADS=2 $(LANE_OWN) > $(SIGNOFF_LANES)/own.log 2>&1 & own=$$!; \
+	status=0; \
+	for lane in signoff fill own; do \
+		if wait $${!lane}; then echo "lane $$lane: done"; \
+		else echo "lane $$lane: FAILED (see $(SIGNOFF_LANES)/$$lane.log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Four cores keep the kit's extra DRC rules, which run one partition a core at up to 7 GB each,
+# inside the machine's memory beside the other checks.
+SIGNOFF_THREADS ?= 4
 
 signoff-run: $(DESIGN_DIR)/filled.gds early-sky130
-	signoff run signoff/mapusa_lin.toml
+	signoff run signoff/mapusa_lin.toml -j $(SIGNOFF_THREADS)
 
 check-floorplan: $(DESIGN_DIR)/place.odb
 	CHECK_DB=$(DESIGN_DIR)/floorplan.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
