@@ -203,8 +203,9 @@ that covers each:
      - The models stay nominal. The integration notes state, by port group
        and corner, how far the model is optimistic against the flat derated
        layout, and the views check holds each group to its stated figure.
-     - ``make views`` on the release layout; ``views-check-understated``
-       must fail on a table with one figure understated.
+     - ``make views`` on R13, the release 1.1 layout;
+       ``views-check-understated`` must fail on a table with one figure
+       understated.
    * - J2
      - serious
      - The kit's density rules include TM2.c (TopMetal2 at least 25%). The
@@ -215,7 +216,8 @@ that covers each:
        Densities are measured first on the unfilled GDS, and Activ and
        GatPoly fill go only outside cell outlines.
      - ``make signoff-density`` and ``make fill-density`` on the filled GDS
-       (runs/r11-fill.rst), recorded with the verdict and its row.
+       of R11 and R13 (runs/r11-fill.rst, runs/r13-release-1.1.rst),
+       recorded with the verdict and its row.
    * - J3
      - serious
      - Fill exists only in the GDS, so neither sign-off's nor the ECO's
@@ -227,9 +229,9 @@ that covers each:
        every mode is timed at slow and fast on that extraction, clocks
        included, as is the clock report. The capacitance per micron by layer
        is kept as a bound, which assumes fill beside every wire.
-     - ``make fill-timing`` and ``make fill-clock-report`` (runs R11 and R12);
-       ``fill-timing-bad`` rejects a fill list without shapes and a SPEF
-       missing a net.
+     - ``make fill-timing`` and ``make fill-clock-report`` (runs R11, R12 and
+       R13); ``fill-timing-bad`` rejects a fill list without shapes and a
+       SPEF missing a net.
    * - J4
      - serious
      - An SDC read-back that compares only the worst slack of each mode and
@@ -251,7 +253,10 @@ that covers each:
        the next groups are read and fixed at their cause, and placement
        trials are judged at global route with the fitted capacitance.
      - Placement trials P4 and P5 at global route; setup at global route,
-       before and after the ECO, in the release 1.1 build's record.
+       before and after the ECO, in runs/r11-build.rst and
+       runs/r13-release-1.1.rst. The margin is met on the routed layout
+       before the ECO (+0.248 ns), not at global route (-0.016 ns with the
+       fitted capacitance), which stays open.
 
 Planted faults
 --------------

@@ -279,6 +279,19 @@ run did not reach that step.
      - 0 (main deck and extra rules, filled GDS)
      - 56% utilization; 703,769 metal fill shapes
      - r11-build.rst
+   * - R13
+     - ``make -k signoff`` in a fresh clone with build/ and HOME empty (stages
+       from the inputs of 42918ad, sign-off and checks at 5dd01a0), then
+       ``signoff run --release``: release 1.1
+     - filled GDS; sign-off SIGNOFF PASS, 31 checks with faults; release run
+       SIGNOFF PASS; density configuration drc OPEN, TM2.c only
+     - +0.248 (extracted); +0.088 with fill
+     - 0
+     - +0.006 fast, +0.194 slow, every mode; same with fill
+     - none
+     - 0 (main deck and extra rules, filled GDS); no antenna net
+     - R12's layout byte for byte; 128,040 logic cells; 5.34 m of wire
+     - r13-release-1.1.rst
    * - T6
      - R11's placement, balance pads shared by the roots of one driver
      - repair at global route
