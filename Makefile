@@ -36,14 +36,14 @@ export PDK_ROOT
 STAGE = $(OPENROAD) -threads $(THREADS) -no_init -exit
 
 .PHONY: test ci bench extra-saturation synth floorplan place cts route final gds signoff fill-checks synth-sky130 check-floorplan early \
-	early-sky130 feed-points scan-flush scan-flush-break clock-report \
+	early-sky130 reset-cones reset-cones-bad feed-points scan-flush scan-flush-break clock-report \
 	clock-report-bad outline-report outline-report-bad netlist-bench netlist-bench-bad own-checks signoff-run four-state four-state-bad clean FORCE
 
 # TESTS
-# The README's test command: sign-off's function checks on the RTL, the four-state reset check on
-# the RTL and on a broken copy, then the flow through global placement, sign-off's early checks on
+# The README's test command: sign-off's function checks on the RTL, the four-state reset check and
+# the reset cone check on the RTL and on broken copies, then the flow through global placement, sign-off's early checks on
 # the placed design and the sky130 netlist, and the floorplan and scan check.
-test: bench four-state four-state-bad place early check-floorplan synth-sky130 early-sky130
+test: bench four-state four-state-bad reset-cones reset-cones-bad place early check-floorplan synth-sky130 early-sky130
 
 ci: test
 
@@ -272,6 +272,29 @@ four-state:
 
 four-state-bad:
 	! BUILD=$(abspath $(BUILD))/four_state_bad scripts/four_state.sh --drop-reset=fft_valid
+
+# No register but the AXI response and read registers may see s_axi_aresetn between clk_axi edges.
+# The broken copies take the configuration's synchronous reset from axi_rst_n again, or clear the
+# configuration registers with it.
+RESET_CONES = scripts/reset_cones.py --synchronizer u_reset_seq.u_sync --synchronizer u_axi_sync_reset_sync
+CONES_BAD = $(abspath $(BUILD))/reset_cones_bad
+
+reset-cones:
+	mkdir -p $(abspath $(BUILD))/reset_cones
+	$(RESET_CONES) --work $(abspath $(BUILD))/reset_cones --report $(abspath $(BUILD))/reset_cones/report.txt
+
+reset-cones-bad:
+	rm -rf $(CONES_BAD)
+	mkdir -p $(CONES_BAD)/sync $(CONES_BAD)/cleared
+	cp -r $(RTL_DIR) $(CONES_BAD)/sync/rtl
+	sed -i 's/if (!axi_sync_rst_n) begin/if (!axi_rst_n) begin/' $(CONES_BAD)/sync/rtl/lin_axi_regs.sv
+	! cmp -s $(CONES_BAD)/sync/rtl/lin_axi_regs.sv $(RTL_DIR)/lin_axi_regs.sv
+	! $(RESET_CONES) --rtl $(CONES_BAD)/sync/rtl --work $(CONES_BAD)/sync --report $(CONES_BAD)/sync/report.txt
+	grep -q "^  cfg_r_ms reads axi_rst_n" $(CONES_BAD)/sync/report.txt
+	cp -r $(RTL_DIR) $(CONES_BAD)/cleared/rtl
+	patch -s -p1 -d $(CONES_BAD)/cleared < tests/faults/probes/config_async_reset.patch
+	! $(RESET_CONES) --rtl $(CONES_BAD)/cleared/rtl --work $(CONES_BAD)/cleared --report $(CONES_BAD)/cleared/report.txt
+	grep -q "reads cfg_r_ms" $(CONES_BAD)/cleared/report.txt
 
 # Insertion delay and skew over every clock sink, by mode and corner.
 CLOCK_DB ?= $(DESIGN_DIR)/final.odb

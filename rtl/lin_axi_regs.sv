@@ -2,6 +2,7 @@
 module lin_axi_regs (
   input  logic        clk_axi,
   input  logic        axi_rst_n,
+  input  logic        axi_sync_rst_n,
   input  logic        scan_en,
 
   input  logic [7:0]  s_axi_awaddr,
@@ -71,11 +72,18 @@ module lin_axi_regs (
 
   // WRITE CHANNELS
 
+  // axi_rst_n clears the response and read registers and drops the readys
+  // the moment the pin falls, as AXI asks. Everything on the write path
+  // takes axi_sync_rst_n instead, which asserts at a clk_axi edge, so a
+  // reset between edges never reaches a register's D, enable or gate.
   logic        aw_held;
   logic [5:0]  aw_addr_held;
   logic        w_held;
   logic [31:0] w_data_held;
   logic [3:0]  w_strb_held;
+  logic        b_pending;      // s_axi_bvalid on the write path's reset
+  logic        aw_ready;
+  logic        w_ready;
   logic        aw_fire;
   logic        w_fire;
   logic        do_write;
@@ -83,38 +91,46 @@ module lin_axi_regs (
   logic [31:0] write_data;
   logic [3:0]  write_strb;
 
-  // The synchronized reset is a register on clk_axi, so the readys are
-  // timed paths and stay low for the whole reset.
-  assign s_axi_awready = axi_rst_n & ~aw_held & ~s_axi_bvalid;
-  assign s_axi_wready = axi_rst_n & ~w_held & ~s_axi_bvalid;
+  assign aw_ready = axi_sync_rst_n & ~aw_held & ~b_pending;
+  assign w_ready = axi_sync_rst_n & ~w_held & ~b_pending;
+  assign s_axi_awready = axi_rst_n & aw_ready;
+  assign s_axi_wready = axi_rst_n & w_ready;
 
-  assign aw_fire = s_axi_awvalid & s_axi_awready;
-  assign w_fire = s_axi_wvalid & s_axi_wready;
+  assign aw_fire = s_axi_awvalid & aw_ready;
+  assign w_fire = s_axi_wvalid & w_ready;
   assign do_write = (aw_held | aw_fire) & (w_held | w_fire);
 
   assign write_addr = aw_held ? aw_addr_held : s_axi_awaddr[7:2];
   assign write_data = w_held ? w_data_held : s_axi_wdata;
   assign write_strb = w_held ? w_strb_held : s_axi_wstrb;
 
-  always_ff @(posedge clk_axi or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
+  always_ff @(posedge clk_axi) begin
+    if (!axi_sync_rst_n) begin
       aw_held <= 1'b0;
       aw_addr_held <= '0;
       w_held <= 1'b0;
       w_data_held <= '0;
       w_strb_held <= '0;
-    end else if (do_write) begin
-      aw_held <= 1'b0;
-      w_held <= 1'b0;
+      b_pending <= 1'b0;
     end else begin
-      if (aw_fire) begin
-        aw_held <= 1'b1;
-        aw_addr_held <= s_axi_awaddr[7:2];
+      if (do_write) begin
+        aw_held <= 1'b0;
+        w_held <= 1'b0;
+      end else begin
+        if (aw_fire) begin
+          aw_held <= 1'b1;
+          aw_addr_held <= s_axi_awaddr[7:2];
+        end
+        if (w_fire) begin
+          w_held <= 1'b1;
+          w_data_held <= s_axi_wdata;
+          w_strb_held <= s_axi_wstrb;
+        end
       end
-      if (w_fire) begin
-        w_held <= 1'b1;
-        w_data_held <= s_axi_wdata;
-        w_strb_held <= s_axi_wstrb;
+      if (do_write) begin
+        b_pending <= 1'b1;
+      end else if (s_axi_bready) begin
+        b_pending <= 1'b0;
       end
     end
   end
@@ -151,7 +167,7 @@ module lin_axi_regs (
 
   lin_clock_gate u_config_gate (
     .clk     (clk_axi),
-    .en      (do_write | ~axi_rst_n),
+    .en      (do_write | ~axi_sync_rst_n),
     .test_en (scan_en),
     .gclk    (config_clk)
   );
@@ -166,7 +182,7 @@ module lin_axi_regs (
   assign irq_mask_next = merge({23'd0, irq_mask}, write_data, write_strb);
 
   always_ff @(posedge config_clk) begin
-    if (!axi_rst_n) begin
+    if (!axi_sync_rst_n) begin
       cfg_enable <= 1'b0;
       cfg_r_ms <= 24'h04_0000;
       cfg_r_lm <= 24'h04_0000;
@@ -208,7 +224,7 @@ module lin_axi_regs (
   // Each request is high for exactly one clk_axi cycle, because a write
   // response must be taken before the next write can start.
   always_ff @(posedge clk_axi) begin
-    if (!axi_rst_n) begin
+    if (!axi_sync_rst_n) begin
       clr_status_req <= 1'b0;
       clr_status_bits <= '0;
       clr_discards_req <= 1'b0;
@@ -263,7 +279,7 @@ module lin_axi_regs (
   // INTERRUPT
 
   always_ff @(posedge clk_axi) begin
-    if (!axi_rst_n) begin
+    if (!axi_sync_rst_n) begin
       irq <= 1'b0;
     end else begin
       irq <= |(status & irq_mask);

@@ -14,13 +14,13 @@ module lin_out_fifo (
   input  logic        fft_ready
 );
 
-  // Depth 32: the port register and 31 entries behind it. The walk's credit
+  // Depth 34: the port register and 33 entries behind it. The walk's credit
   // count keeps the words in flight within that depth, so there is no full flag.
-  localparam int ENTRIES = 31;
+  localparam int ENTRIES = 33;
 
-  logic [4:0]  count;
-  logic [4:0]  wr_ptr;
-  logic [4:0]  rd_ptr;
+  logic [5:0]  count;
+  logic [5:0]  wr_ptr;
+  logic [5:0]  rd_ptr;
   logic [32:0] entry [ENTRIES];
 
   // PORT REGISTER LOAD
@@ -34,7 +34,7 @@ module lin_out_fifo (
 
   assign take = fft_valid & fft_ready;
   assign load = ~fft_valid | take;
-  assign empty = (count == 5'd0);
+  assign empty = (count == 6'd0);
   assign from_entry = load & ~empty;
   assign from_input = load & empty & in_valid;
   assign write = in_valid & ~from_input;
@@ -78,15 +78,15 @@ module lin_out_fifo (
       rd_ptr <= '0;
     end else begin
       if (write && !from_entry) begin
-        count <= count + 5'd1;
+        count <= count + 6'd1;
       end else if (!write && from_entry) begin
-        count <= count - 5'd1;
+        count <= count - 6'd1;
       end
       if (write) begin
-        wr_ptr <= (wr_ptr == 5'(ENTRIES - 1)) ? 5'd0 : wr_ptr + 5'd1;
+        wr_ptr <= (wr_ptr == 6'(ENTRIES - 1)) ? 6'd0 : wr_ptr + 6'd1;
       end
       if (from_entry) begin
-        rd_ptr <= (rd_ptr == 5'(ENTRIES - 1)) ? 5'd0 : rd_ptr + 5'd1;
+        rd_ptr <= (rd_ptr == 6'(ENTRIES - 1)) ? 6'd0 : rd_ptr + 6'd1;
       end
     end
   end
@@ -99,7 +99,7 @@ module lin_out_fifo (
 
     lin_clock_gate u_entry_gate (
       .clk     (clk),
-      .en      (write & (wr_ptr == 5'(e))),
+      .en      (write & (wr_ptr == 6'(e))),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );

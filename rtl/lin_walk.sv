@@ -37,7 +37,7 @@ module lin_walk #(
   localparam int LO = (TAPS - 1) / 2;
   localparam int NEED = (LO + 4 > TAPS + 2) ? LO + 4 : TAPS + 2;
   localparam int SLOTS = NEED + 3;
-  localparam int CREDITS = 32;
+  localparam int CREDITS = 34;
 
   logic [SLOTS-1:0] filled;      // thermometer of valid slots
   logic             all_in;      // pair 511 appended

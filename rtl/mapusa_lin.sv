@@ -56,6 +56,7 @@ module mapusa_lin #(
   logic core_rst_n;
   logic clk_axi;
   logic axi_rst_n;
+  logic axi_sync_rst_n;
 
   lin_reset_seq u_reset_seq (
     .clk        (clk),
@@ -77,6 +78,18 @@ module mapusa_lin #(
     .rst_n      (s_axi_aresetn),
     .test_mode  (test_mode),
     .rst_sync_n (axi_rst_n)
+  );
+
+  // A copy that asserts at a clk_axi edge as well, for the registers that the
+  // core or the write path reads. It follows axi_rst_n, so it releases two
+  // edges after it, never before.
+  lin_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_axi_sync_reset_sync (
+    .clk        (clk_axi),
+    .rst_n      (axi_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (axi_sync_rst_n)
   );
 
   assign s_axi_aclk = clk_axi;
@@ -107,6 +120,7 @@ module mapusa_lin #(
   lin_axi_regs u_axi_regs (
     .clk_axi          (clk_axi),
     .axi_rst_n        (axi_rst_n),
+    .axi_sync_rst_n   (axi_sync_rst_n),
     .scan_en          (scan_en),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awprot     (s_axi_awprot),
