@@ -107,10 +107,13 @@ First review
      - minor
      - ``s_axi_aresetn`` just before a sweep start cleared configuration flops
        inside the core's setup window.
-     - Configuration registers take a synchronous reset from the AXI
-       synchronizer's output.
+     - The configuration registers, their clock gate, the write path, the
+       clear requests and ``irq`` take a synchronous reset from a second
+       synchronizer, which asserts at a ``clk_axi`` edge.
      - ``resets``: ``s_axi_aresetn`` at every cycle around a sweep start; the
-       latched configuration is all old or all default.
+       latched configuration is all old or all default. ``reset-cones``: no
+       register outside the response and read registers has the pin or a
+       register that it clears in its data, enable or clock gate cone.
    * - R13
      - minor
      - A zero-magnitude short-arm sample gave a phase of 0 and a permanent
@@ -324,7 +327,9 @@ The R12 case as first written, with every configuration register cleared
 asynchronously, is not caught by the bench (tests/faults/probes/). A
 zero-delay simulation clears every register at the same instant, so the mix
 of old and reset values that clock skew gives cannot appear, and the split
-reset above stands in for it. The S2 case (probe
+reset above stands in for it in the bench. The reset cone check rejects the
+probe, because the core's registers then read configuration registers that
+the pin clears between ``clk_axi`` edges (``make reset-cones-bad``). The S2 case (probe
 ``core_reset_asynchronous``: the core reset asserts with ``rst_n`` while
 ``s_axi_aclk`` runs two more cycles) is not caught either. Its hazards, a
 runt clock pulse and a counter cleared just before a ``clk_axi`` edge, need

@@ -194,7 +194,8 @@ The ADC interface presents one sample on every channel in each cycle with
 0 of a sweep and is ignored without ``adc_valid``. A sweep is exactly 1,024
 valid samples. Gaps (``adc_valid`` low) may occur anywhere, and the laser's
 retrace gives 64 cycles between the last sample of one sweep and the start of
-the next. The error cases (a short sweep, extra samples, a faded sample 0) are
+the next. A shorter retrace is allowed and leaves less of the frame budget.
+The error cases (a short sweep, extra samples, a faded sample 0) are
 listed in the plan under "Sweep errors".
 
 The phase word of sample n is written 22 cycles after the input register
@@ -219,7 +220,7 @@ release its read bank within that time or the next sweep is discarded as an
 overrun. Counted from the swap, a frame of ``L`` words takes
 ``S_0 + n_0 + L + s`` cycles up to its release. ``n_0`` is the number of odd
 sample indices ``x >= 3`` with ``P[x] <= GRID_OFFSET`` (the walk skips two
-samples a cycle), and ``s`` counts the cycles in which the walk waits on a
+samples a cycle), and ``s`` counts the cycles in which an emit waits on a
 full output FIFO. The figures were measured on the RTL by the testbench and
 the resampler's unit runs, with each grid step spanning at most two samples.
 
@@ -244,9 +245,11 @@ the resampler's unit runs, with each grid step spanning at most two samples.
 
 A smaller ``GRID_OFFSET`` or a shorter frame leaves the difference as further
 stall tolerance. The block is built with ``TAPS = 2``. The last sample of a
-sweep on the pins is followed by the first word of its frame 97 cycles later
+sweep on the pins is followed by the first word of its frame 99 cycles later
 at the largest ``GRID_OFFSET`` (22 cycles of write side, the swap, ``S_0``, the
-lead-in and the interpolation pipeline).
+lead-in, and ``12 + TAPS - 1`` cycles from the walk's emit decision to
+``fft_valid``). Each further tap adds a cycle (100 at ``TAPS = 3``, 101 at
+``TAPS = 4``, 103 at ``TAPS = 6``).
 
 Register map
 ------------
@@ -374,7 +377,7 @@ Configuration takes effect
 
 The write side takes ``CTRL``, ``R_MS``, ``R_LM`` and ``MAG_MIN`` at each sweep
 start, and the resampler takes ``GRID_OFFSET``, ``GRID_STEP`` and ``OUT_LEN`` at
-each frame start. A write during a sweep or a frame changes nothing in it, and
+each frame start (the edge after the swap). A write during a sweep or a frame changes nothing in it, and
 the new value is used from the next sweep or frame. A write whose response has
 been sent takes effect at any sweep or frame start at least 2 ``clk`` cycles
 later.
@@ -394,9 +397,9 @@ Where requests meet
    * - a counter is read while it increments
      - the read returns the value before or after the increment, never a mix,
        because both are in one synchronous domain
-   * - AW and AR handshakes in the same cycle
-     - both are served; a read of the register being written returns the value
-       before the write
+   * - a read and a write of the same register
+     - both are served; a read returns the value at its AR handshake, before a
+       write that acts in that cycle
    * - AW before W, or W before AW
      - the slave holds the one that came first; the write acts when both are
        in, and B follows in the next cycle
@@ -407,7 +410,9 @@ Where requests meet
    * - ``rst_n`` during an AXI transfer
      - ``s_axi_aclk`` stops, the transfer freezes and completes after the
        clock restarts; configuration registers keep their values; status,
-       counters and ``FRAME_COUNT`` read 0 afterwards
+       counters and ``FRAME_COUNT`` read 0 afterwards; ``irq`` keeps its last
+       value while the clock is stopped and follows ``STATUS`` again from the
+       first ``s_axi_aclk`` edge after the restart
    * - ``rst_n`` during a sweep or frame
      - the sweep and the frame are lost; ``fft_valid`` is low from the second
        ``clk`` edge after ``rst_n`` falls until the next frame
@@ -418,7 +423,8 @@ Where requests meet
      - the core finishes both with the configuration that it latched;
        configuration registers return to their reset values for the next
        sweep start or frame start; status and counters keep their values
-   * - ``s_axi_aresetn`` in the cycle of a sweep start
-     - the write side latches either all old or all reset values
+   * - ``s_axi_aresetn`` in the cycle of a sweep start or a frame start
+     - the write side or the resampler latches either all old or all reset
+       values
    * - a sweep completes in the cycle in which the resampler releases its bank
      - the release counts: the banks swap and the frame starts

@@ -279,7 +279,8 @@ unchanged, so ``lin_weights`` computes ``v_s = m_s^2``,
 ``v_m = (m_m r_ms)^2`` and ``v_l = (m_l r_ms r_lm)^2``. The ratios are taken
 saturated to just below 16.0 for the weights only: ``a_c = min(a, 2^20 - 1)``
 and ``b_c = min(b, 2^20 - 1)`` (Q4.16). The supported ratio range is 1.0 to
-16.0; above it the weights are computed from the saturated value.
+16.0. Above it the weights are computed from the saturated value, and below it
+the same formulas apply.
 
 * Per sweep: ``ab = MULU(a_c, b_c, 16)``, 24 bits (Q8.16).
 * W1: ``e_m = MULU(m_m, a_c, 12)``, 22 bits (Q18.4);
@@ -454,16 +455,16 @@ Walk
 
 ``lin_walk`` holds the window index ``i`` (starting at 0) and the target
 ``T_k``. For window positions beyond ``N - 1``, a comparison ``T < P[x]`` is
-taken as true. In each cycle in which the window holds the samples it needs
-and the output FIFO has a free entry:
+taken as true. In each cycle in which the window holds the samples it needs:
 
 * ``T_k < P[i+1]``: emit output k at ``j = i``.
 * else ``T_k < P[i+2]``: emit at ``j = i + 1``.
 * else ``T_k < P[i+3]``: emit at ``j = i + 2``.
 * else advance ``i`` by 2 and emit nothing.
 
-On an emit, ``j`` is limited to ``N - 2``, then ``i`` becomes ``j``, ``k``
-advances and ``T`` advances by ``GRID_STEP``. Comparisons are signed 32-bit.
+An emit waits while the output FIFO has no free entry (see "Output FIFO"), and
+an advance never waits. On an emit, ``j`` is limited to ``N - 2``, then ``i``
+becomes ``j``, ``k`` advances and ``T`` advances by ``GRID_STEP``. Comparisons are signed 32-bit.
 The walk is registers, three comparators and a shift select, and it closes in
 one cycle. It advances at most two samples per cycle, so one output per cycle
 holds whenever each grid step spans at most two input samples.
@@ -541,10 +542,11 @@ needs:
 
 The values of ``S_0``, the largest ``GRID_OFFSET`` that keeps
 ``L = 1,024`` frames free of overruns and the tolerated ``fft_ready`` stall
-are stated in the interface specification under "Frame budget". The
-interpolation pipeline after the walk takes ``10 + TAPS - 1`` cycles (division
-8, Lagrange weights ``TAPS - 1``, interpolation 2), and the output FIFO holds
-32 words.
+are stated in the interface specification under "Frame budget". The path from
+the walk's emit decision to ``fft_valid`` takes ``12 + TAPS - 1`` cycles (the
+walk's emit register, division 8, Lagrange weights ``TAPS - 1``, interpolation
+2 and the output FIFO's port register), and the output FIFO holds 34 words (33
+entries and the port register).
 
 Clocks and resets
 -----------------
@@ -591,9 +593,16 @@ so it acts exactly once.
    releases, and the core leaves reset one cycle later.
 
 ``s_axi_aresetn`` passes through a two-flop ``lin_reset_sync`` on ``clk_axi``
-(asynchronous assertion, synchronous release). Configuration registers take a
-synchronous reset from the synchronizer's output, so every path from them into
-the core is timed. Both synchronizers are bypassed while ``test_mode`` is high.
+(asynchronous assertion, synchronous release). Its output ``axi_rst_n`` clears
+the response and read registers, so ``s_axi_bvalid`` and ``s_axi_rvalid`` fall
+with the pin, and it holds every ready low. A second two-flop
+``lin_reset_sync`` behind it, synchronous in assertion and release, gives
+``axi_sync_rst_n`` two ``clk_axi`` edges later. That is the synchronous reset of
+everything the core or the write path reads: the held write address, data and
+strobes, the configuration registers and their clock gate, the clear requests
+and ``irq``. The pin therefore reaches those registers only at a ``clk_axi``
+edge, and every path from them into the core is timed. The three
+synchronizers are bypassed while ``test_mode`` is high.
 
 .. list-table::
    :header-rows: 1

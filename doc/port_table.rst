@@ -143,7 +143,12 @@ netlist (run R3). Both have 127 latch clock gates, the divider's included.
      - ``sky130_fd_sc_hd__dfrtp_1``
      - ``sg13g2_sdfrbp_1``
      - sky130 synthesized netlist
-   * - test bypass of each reset (2 muxes on ``test_mode``)
+   * - its synchronous copy (``u_axi_sync_reset_sync``, 2 flops, synchronous
+       assertion)
+     - ``sky130_fd_sc_hd__dfxtp_1``
+     - ``sg13g2_sdfrbp_1``
+     - sky130 synthesized netlist
+   * - test bypass of each synchronizer (3 muxes on ``test_mode``)
      - ``sky130_fd_sc_hd__mux2_2``
      - ``sg13g2_mux2_1``
      - sky130 synthesized netlist

@@ -84,7 +84,7 @@ layout extracted with the fill's shapes as a grounded net.
 | electrical | Liberty slew, capacitance and fanout limits | met at every corner (sign-off electrical check, 28 items) | R13 |
 | throughput | one output per cycle, frame_cycles 1,024 | 1,024 | R13 sign-off bench |
 | dropped sweeps, back-to-back with 64-cycle retrace | 0 | 0 at the largest grid offset | R13 sign-off bench |
-| write-side latency | at most 28 cycles, pins to phase-axis write | 22 cycles by design; frame follows the last sample by 97 cycles at the largest offset | R13 sign-off bench |
+| write-side latency | at most 28 cycles, pins to phase-axis write | 22 cycles by design; frame follows the last sample by 99 cycles at the largest offset | R13 sign-off bench |
 | size | about 130,000 logic cells (corrected from 31,000), at most 260,000 | 128,040 logic cells (sign-off size check) | R13 |
 | outline | 2:1 at 52% starting utilization | core 2,948.16 x 1,474.20 um, die 2,978.88 x 1,489.32 um (4.437 mm2, within the goal of 4.39 to 4.48 mm2); final utilization 0.558 | R13 |
 | pins | ADC west, FFT east, AXI north, clk south-west | held by scripts/check_floorplan.tcl; every pin shape inside the die | CI, R13 |
@@ -186,8 +186,11 @@ Open:
   core reset asserting while `s_axi_aclk` still runs). Both patches are kept
   under tests/faults/probes/ (doc/design_review.rst, section on planted
   faults).
-- TAPS 5 and 6 Lagrange constants are coarse (the model is within 1.64 LSB of
-  exact).
+- TAPS 5 and 6 Lagrange constants are coarse. With full-scale measurement
+  samples the output differs from exact Lagrange interpolation at the same
+  `j` and `mu` by at most 3.5 output LSB (1/16 ADC LSB) at TAPS 5 and 5.0 at
+  TAPS 6: the weights' errors summed over the taps, computed from the model
+  for every `mu`, plus half an LSB of output rounding.
 - Mutant 97 is caught only by the long saturation test, outside the sign-off
   bench list, and four other mutants survive with no effect at the ports. Both
   are described below.
