@@ -381,8 +381,12 @@ signoff: $(DESIGN_DIR)/filled.gds early-sky130
 # inside the machine's memory beside the other checks.
 SIGNOFF_THREADS ?= 4
 
+# RECORD=1 writes the run's figures into runs/signoff.csv instead of comparing them, for a build
+# whose layout or bench has moved them. The file is then committed, and the release run compares.
+RECORD ?= 0
+
 signoff-run: $(DESIGN_DIR)/filled.gds early-sky130
-	signoff run signoff/mapusa_lin.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/mapusa_lin.toml -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record)
 
 check-floorplan: $(DESIGN_DIR)/place.odb
 	CHECK_DB=$(DESIGN_DIR)/floorplan.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

@@ -46,7 +46,9 @@ First review
        the next frame. The interface specification gives the frame budget, the
        ``GRID_OFFSET`` limit and the tolerated ``fft_ready`` stall.
      - ``workload`` at the largest ``GRID_OFFSET``, ``dropped_sweeps`` 0;
-       ``errors``: overrun one cycle past the tolerated stall.
+       ``errors``: on the ``lead_in`` case, whose every frame has the largest
+       lead-in, the tolerated stall keeps every sweep and one cycle more
+       discards the next.
    * - R4
      - serious
      - ``rst_n`` cleared the AXI slave and stopped its clock in the middle of a

@@ -323,6 +323,34 @@ def case_thresholds(rng, taps):
     return cfg, st, sweeps, notes
 
 
+def case_lead_in(rng, taps):
+    cfg = lm.Config(enable=1, r_ms=ratio(4.0), r_lm=ratio(4.0), mag_min=64)
+    samples, truth = synth_sweep(rng, cfg, rate=0.02)
+    axis = lm.sweep(samples, cfg)[0]
+
+    # largest lead-in that fits 1,088 cycles, as in case_workload
+    last = 119 if taps <= 3 else 117
+    cfg.grid_offset = (axis[last - 2] + axis[last]) // 2
+    cfg.grid_step = min(axis[n + 2] - axis[n] for n in range(N - 2)) - 1
+    stats = {}
+    emits, _ = lm.walk(axis, cfg, stats)
+    assert stats["lead"] == (last - 3) // 2, stats
+    beyond = sum(1 for _, _, limited in emits if limited)
+
+    # three copies of the sweep give three frames with this lead-in
+    st = Stream(rng)
+    for _ in range(3):
+        st.samples(samples)
+        st.idle(RETRACE)
+    notes = ["three back-to-back copies of one sweep of 1,024 samples, each followed by 64 idle cycles",
+             "r_ms 4.0, r_lm 4.0, MAG_MIN 64, short arm about 0.02 turn per sample",
+             "GRID_OFFSET half way between P[%d] and P[%d], so every frame has the largest lead-in "
+             "of %d walk cycles" % (last - 2, last, stats["lead"]),
+             "GRID_STEP one below the smallest P[n+2] - P[n], so the last %d targets lie beyond "
+             "P[1023] and set GRID_RANGE" % beyond]
+    return cfg, st, [(samples, truth)] * 3, notes
+
+
 CASES = {
     "workload": case_workload,
     "ready": case_ready,
@@ -333,6 +361,7 @@ CASES = {
     "edges": case_edges,
     "edges_len1": case_edges_len1,
     "thresholds": case_thresholds,
+    "lead_in": case_lead_in,
 }
 
 

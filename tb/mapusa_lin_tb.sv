@@ -310,7 +310,7 @@ module mapusa_lin_tb;
   endtask
 
   // FFT MONITOR
-  // ready_mode 0: high; 1: random runs; 2: low from the first word of frame stall_frame for stall_length cycles.
+  // ready_mode 0: high; 1: random runs; 2: low from word stall_word of frame stall_frame for stall_length cycles.
   word_t expect_queue[$];
   int ready_mode = 0;
   int stall_frame = 0;
@@ -1026,15 +1026,16 @@ module mapusa_lin_tb;
   endtask
 
   // TEST: LATENCY
-  // One sweep of the workload, replayed after the retrace with gaps inside, then a long silence:
-  // both frames must come out whole, and both at the same distance from their last sample.
+  // One sweep of the lead_in case, whose GRID_OFFSET gives the largest lead-in, replayed after the retrace
+  // with gaps inside, then a long silence: both frames must come out whole, and both at the same distance
+  // from their last sample.
   task automatic test_latency();
     int gaps;
     longint latency[2];
-    load_case("workload");
+    load_case("lead_in");
     split_case();
     if (complete_sweeps() == 0) begin
-      fail("workload case has no complete sweep");
+      fail("lead_in case has no complete sweep");
       return;
     end
     program_case();
@@ -1074,17 +1075,21 @@ module mapusa_lin_tb;
   endtask
 
   // TEST: ERRORS
-  // Then the workload with fft_ready low from the first word of frame 0: at the stated stall every sweep still
-  // gives its frame, one cycle more discards sweep 1 as an overrun.
+  // Then the lead_in case, in which every frame has the largest lead-in, with one run of fft_ready low from
+  // word STALL_WORD of frame 0: at the stated stall every sweep still gives its frame, and one cycle more
+  // discards sweep 1 as an overrun.
+  localparam int STALL_WORD = 600;
+
   task automatic test_errors();
     run_case("errors", 0, 4000);
-    load_case("workload");
+    load_case("lead_in");
     split_case();
     for (int extra = 0; extra < 2; extra++) begin
       core_reset(8);
       program_case();
       frames_seen = 0;
       stall_frame = 0;
+      stall_word = STALL_WORD;
       stall_length = stall_cycles + extra;
       stall_start = -1;
       ready_mode = 2;
@@ -1096,7 +1101,9 @@ module mapusa_lin_tb;
       wait_adc_idle();
       wait_output(4000);
       ready_mode = 0;
-      $display("fft_ready stall of %0d cycles: %0d frames", stall_length, frames_seen);
+      stall_word = 0;
+      $display("fft_ready stall of %0d cycles from word %0d of frame 0: %0d frames", stall_length, STALL_WORD,
+               frames_seen);
       if (extra == 0)
         check_counts(case_meta[4], 0, 0, frame_first.size(), "tolerated stall");
       else
@@ -1204,7 +1211,8 @@ module mapusa_lin_tb;
   endtask
 
   // TEST: STALL SEARCH
-  // Bisects the longest fft_ready stall from the first word of frame 0 that discards no sweep of the workload.
+  // Bisects the longest fft_ready stall from word STALL_WORD of frame 0 that discards no sweep of the lead_in
+  // case.
   task automatic stall_trial(input int length, output int overruns);
     logic [31:0] data;
     core_reset(8);
@@ -1212,6 +1220,7 @@ module mapusa_lin_tb;
     free_output = 1'b1;
     frames_seen = 0;
     stall_frame = 0;
+    stall_word = STALL_WORD;
     stall_length = length;
     stall_start = -1;
     ready_mode = 2;
@@ -1220,6 +1229,7 @@ module mapusa_lin_tb;
     wait_adc_idle();
     idle_cycles(1200 + length);
     ready_mode = 0;
+    stall_word = 0;
     free_output = 1'b0;
     axi_read(A_DISCARDS, data);
     overruns = data[31:16];
@@ -1229,13 +1239,13 @@ module mapusa_lin_tb;
     int low;
     int high;
     int overruns;
-    load_case("workload");
+    load_case("lead_in");
     split_case();
     low = 0;
     high = 1100;
     stall_trial(low, overruns);
     if (overruns != 0)
-      fail("the workload overruns without a stall");
+      fail("the lead_in case overruns without a stall");
     while (high - low > 1) begin
       int middle;
       middle = (low + high) / 2;

@@ -223,7 +223,8 @@ The test command, which CI runs:
     make test
 
 It runs `signoff` on the RTL (lock, design, bench, coverage, mutants), the
-four-state reset check on the RTL and on a broken copy, the flow through
+four-state reset check and the reset cone check on the RTL and on broken
+copies, the flow through
 placement, `signoff run --early` on the placed database and on the sky130
 netlist, and the floorplan and scan check. Every stage writes its database
 under build/mapusa_lin/ and reruns only when the content of its inputs changes.
@@ -238,13 +239,17 @@ by side, each logged in build/signoff_lanes/: `signoff run
 signoff/mapusa_lin.toml -j 4` on the filled GDS, then the density
 configuration and the hand-off views; the fill's checks and the clock report;
 the other own checks and the bench's long saturation test (`make
-extra-saturation`, about 13 minutes). Each own check also runs once on a
-broken input that it must reject:
+extra-saturation`, about 13 minutes). With `RECORD=1` the sign-off run writes
+its figures into runs/signoff.csv instead of comparing them, for a build whose
+layout or bench has moved them; the file is then committed, and the release
+run compares. Each own check also runs once on a broken input that it must
+reject:
 
 | target | check |
 |---|---|
 | scan-flush | a shift simulation through all 8 chains of the final netlist |
 | four-state | Icarus, no control output unknown after reset |
+| reset-cones | the RTL flattened with test_mode low: no flop outside a reset pin's asynchronous group (the AXI response and read registers), and no clock gate or macro input, has the pin or a flop of that group in its data, enable or gate cone; only a synchronizer's first stage samples it (reset-cones-bad rejects the configuration reset taken from axi_rst_n again, and the R12 probe) |
 | clock-report | insertion delay and skew over every flop and SRAM clock pin, by mode and corner, from the project's extraction at slow and fast and sign-off's at typical, against 2.7 ns and 0.6 ns |
 | outline-report | utilization, core and die against the 52% rule |
 | netlist-bench | the testbench on the final IHP netlist and the sky130 netlist, streams compared word by word |
