@@ -328,6 +328,11 @@ def case_lead_in(rng, taps):
     samples, truth = synth_sweep(rng, cfg, rate=0.02)
     axis = lm.sweep(samples, cfg)[0]
 
+    # Samples N - 2 and N - 1 of the measurement lie far apart, so that a target beyond P[N-1]
+    # interpolated from the wrong pair of samples comes out one LSB off.
+    samples[N - 2, 6] = -1800
+    samples[N - 1, 6] = 1800
+
     # largest lead-in that fits 1,088 cycles, as in case_workload
     last = 119 if taps <= 3 else 117
     cfg.grid_offset = (axis[last - 2] + axis[last]) // 2
@@ -347,7 +352,8 @@ def case_lead_in(rng, taps):
              "GRID_OFFSET half way between P[%d] and P[%d], so every frame has the largest lead-in "
              "of %d walk cycles" % (last - 2, last, stats["lead"]),
              "GRID_STEP one below the smallest P[n+2] - P[n], so the last %d targets lie beyond "
-             "P[1023] and set GRID_RANGE" % beyond]
+             "P[1023] and set GRID_RANGE" % beyond,
+             "measurement I of samples 1,022 and 1,023 is -1,800 and 1,800"]
     return cfg, st, [(samples, truth)] * 3, notes
 
 
