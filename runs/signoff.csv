@@ -1,8 +1,8 @@
 name,figure,value
-mapusa_lin,bench_cycles,5548
+mapusa_lin,bench_cycles,5550
 mapusa_lin,bench_dropped_sweeps,0
 mapusa_lin,bench_frame_cycles,1024
-mapusa_lin,bench_latency_cycles,97
+mapusa_lin,bench_latency_cycles,99
 mapusa_lin,cell_area_um2,1.78534e+06
 mapusa_lin,core_area_um2,4.34618e+06
 mapusa_lin,die_area_um2,4.43651e+06
