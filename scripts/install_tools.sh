@@ -5,6 +5,7 @@ set -euo pipefail
 missing=()
 command -v make >/dev/null || missing+=(make)
 command -v tclsh >/dev/null || missing+=(tcl)
+command -v patch >/dev/null || missing+=(patch)
 python3 -c "import numpy" 2>/dev/null || missing+=(python3-numpy)
 
 if [ ${#missing[@]} -gt 0 ]; then
