@@ -191,14 +191,14 @@ Open:
   `j` and `mu` by at most 3.5 output LSB (1/16 ADC LSB) at TAPS 5 and 5.0 at
   TAPS 6: the weights' errors summed over the taps, computed from the model
   for every `mu`, plus half an LSB of output rounding.
-- Mutant 97 is caught only by the long saturation test, outside the sign-off
+- Mutant 96 is caught only by the long saturation test, outside the sign-off
   bench list, and four other mutants survive with no effect at the ports. Both
   are described below.
 
 ### Surviving mutants
 
 Sign-off's mutant draw leaves five survivors. The bars still hold (27 of 30
-over all modules, 18 of 20 in control logic). Mutant 97 needs 65,536 complete
+over all modules, 18 of 20 in control logic). Mutant 96 needs 65,536 complete
 sweeps before it shows, because every EXTRA_SAMPLES count takes a whole sweep
 and no register shortens one. The bench's `extra_saturation` test catches it
 (FAULTS reads 0x00040000 instead of 0xFFFF0000 after 65,540 sweeps). The test
@@ -211,10 +211,10 @@ The other four change no value that the ports can show:
 
 | mutant | change | why no test at the ports can see it |
 |---|---|---|
-| 4 | medium arm, lin_unwrap: bit 16 of the sign extension in `u + {{16{step[15]}}, step}` inverted | Every step gains or loses exactly one turn, and U_m ends up off by a whole number of turns. lin_resolve forms R_m from U_m[31:16] plus bits 31:16 of (A_s - U_m + 0.5) and keeps U_m[15:0], which cancels any whole-turn offset modulo 2^32. U_m has no other reader. |
-| 16 | lin_buffer: `write_last` never reset | write_last is read only through `write_valid & write_last`. Both registers load at the same edge whenever write_valid can rise (the write clock opens on wr_valid, and write_valid takes wr_valid), so write_valid high always comes with the write_last of the same sample, and the reset value is never read. |
-| 28 | short arm, lin_cordic: bit 9 of Y stuck at 1 in `v.y + x_step` of iteration 14 | Over all 2^24 I/Q inputs, Y entering iteration 14 lies in [-10, 9]. Every negative Y therefore already has bit 9 set, and phase and magnitude are unchanged for every input. model/cordic_range.py enumerates every input with the stage arithmetic, which the mutant check's one-minute proof does not reach. |
-| 109 | lin_adc_in: `s_valid` never reset | While the core is in reset the register follows take_start, so a sweep start on the pins at the edge before the core leaves reset sends one extra sample down the write side. Its data registers are still in reset, which makes it a zero sample with index 0 and first low. It writes bank 0 at address 0, which any sweep that can swap writes again first. The per-sweep registers it passes (unwrap state, ratio and threshold copies) are reloaded at the next sample 0. It sets no status bit, because the fade threshold copy and the ratio copies are 0 after reset. The resets run places a sweep start at exactly that edge, and the mutant passes it. |
+| 3 | medium arm, lin_unwrap: bit 16 of the sign extension in `u + {{16{step[15]}}, step}` inverted | Every step gains or loses exactly one turn, and U_m ends up off by a whole number of turns. lin_resolve forms R_m from U_m[31:16] plus bits 31:16 of (A_s - U_m + 0.5) and keeps U_m[15:0], which cancels any whole-turn offset modulo 2^32. U_m has no other reader. |
+| 14 | lin_buffer: `write_last` never reset | write_last is read only through `write_valid & write_last`. Both registers load at the same edge whenever write_valid can rise (the write clock opens on wr_valid, and write_valid takes wr_valid), so write_valid high always comes with the write_last of the same sample, and the reset value is never read. |
+| 26 | short arm, lin_cordic: bit 9 of Y stuck at 1 in `v.y + x_step` of iteration 14 | Over all 2^24 I/Q inputs, Y entering iteration 14 lies in [-10, 9]. Every negative Y therefore already has bit 9 set, and phase and magnitude are unchanged for every input. model/cordic_range.py enumerates every input with the stage arithmetic, which the mutant check's one-minute proof does not reach. |
+| 108 | lin_adc_in: `s_valid` never reset | While the core is in reset the register follows take_start, so a sweep start on the pins at the edge before the core leaves reset sends one extra sample down the write side. Its data registers are still in reset, which makes it a zero sample with index 0 and first low. It writes bank 0 at address 0, which any sweep that can swap writes again first. The per-sweep registers it passes (unwrap state, ratio and threshold copies) are reloaded at the next sample 0. It sets no status bit, because the fade threshold copy and the ratio copies are 0 after reset. The resets run places a sweep start at exactly that edge, and the mutant passes it. |
 
 ## Building and testing
 
