@@ -292,6 +292,23 @@ run did not reach that step.
      - 0 (main deck and extra rules, filled GDS); no antenna net
      - R12's layout byte for byte; 128,040 logic cells; 5.34 m of wire
      - r13-release-1.1.rst
+   * - R14
+     - RTL of a1a0613 (output FIFO and credit window two words deeper; the AXI
+       reset reaches the configuration registers through a second
+       synchronizer): ``make -k signoff RECORD=1`` in a fresh clone with
+       build/ and HOME empty (stages from 6ac2065, sign-off and checks at
+       61a1932), then ``signoff run --release``: release 1.2
+     - filled GDS; sign-off SIGNOFF PASS, 30 checks with faults (record
+       written); release run SIGNOFF PASS, 31 checks, release true;
+       density configuration drc OPEN, TM2.c only
+     - +0.374 (extracted); +0.149 with fill; +0.10 at global route
+     - 0
+     - +0.024 fast (capture, shift), +0.029 fast func, +0.110 slow; +0.027
+       with fill
+     - none
+     - 0 (main deck and extra rules, filled GDS); no antenna net
+     - 127,380 logic cells; 5.29 m of wire
+     - r14-release-1.2.rst
    * - T6
      - R11's placement, balance pads shared by the roots of one driver
      - repair at global route
