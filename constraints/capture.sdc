@@ -18,7 +18,7 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Stuck-at capture: test_mode opens the divider's gate and bypasses both reset synchronizers.
+# Stuck-at capture: test_mode opens the divider's gate and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 # Stuck-at capture: functional clock gates follow their enables and every flop takes D.
 set_case_analysis 0 [get_ports scan_en]
@@ -55,7 +55,8 @@ set_output_delay {*}$test_edge -min 0.0 $data_outputs
 set resets [get_ports {rst_n s_axi_aresetn}]
 set_input_delay {*}$test_edge -max $port_budget $resets
 set_input_delay {*}$test_edge -min 0.0 $resets
-# Both resets bypass their synchronizers here and reach the registers' reset pins directly.
+# Both resets bypass their synchronizers here: they reach the reset pins of the registers that
+# clear asynchronously, and the D inputs of the AXI registers that reset at a clk_axi edge.
 # They change only while the tester holds the clock, so their paths to the registers are bounded
 # to half the test period and have no hold requirement. Their paths to the AXI ready outputs,
 # which are held low in reset, keep the port budgets.
