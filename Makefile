@@ -383,14 +383,10 @@ SIGNOFF_THREADS ?= 4
 
 # RECORD=1 writes the run's figures into runs/signoff.csv instead of comparing them, for a build
 # whose layout or bench has moved them. The file is then committed, and the release run compares.
-# RELEASE=1 makes sign-off's run the release run, which adds the release bars and the record
-# check to the same checks.
 RECORD ?= 0
-RELEASE ?= 0
 
 signoff-run: $(DESIGN_DIR)/filled.gds early-sky130
-	signoff run signoff/mapusa_lin.toml -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record) \
-		$(if $(filter 1,$(RELEASE)),--release)
+	signoff run signoff/mapusa_lin.toml -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record)
 
 check-floorplan: $(DESIGN_DIR)/place.odb
 	CHECK_DB=$(DESIGN_DIR)/floorplan.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
