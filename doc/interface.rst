@@ -220,8 +220,8 @@ release its read bank within that time or the next sweep is discarded as an
 overrun. Counted from the swap, a frame of ``L`` words takes
 ``S_0 + n_0 + L + s`` cycles up to its release. ``n_0`` is the number of odd
 sample indices ``x >= 3`` with ``P[x] <= GRID_OFFSET`` (the walk skips two
-samples a cycle), and ``s`` counts the cycles in which an emit waits on a
-full output FIFO. The figures were measured on the RTL by the testbench and
+samples a cycle), and ``s`` counts the cycles in which an emit waits on the
+output FIFO. The figures were measured on the RTL by the testbench and
 the resampler's unit runs, with each grid step spanning at most two samples.
 
 .. list-table::
@@ -421,10 +421,14 @@ Where requests meet
        until the reset is released
    * - ``s_axi_aresetn`` during a sweep or frame
      - the core finishes both with the configuration that it latched;
-       configuration registers return to their reset values for the next
-       sweep start or frame start; status and counters keep their values
-   * - ``s_axi_aresetn`` in the cycle of a sweep start or a frame start
-     - the write side or the resampler latches either all old or all reset
+       configuration registers return to their reset values at the third
+       ``s_axi_aclk`` edge after ``s_axi_aresetn`` falls (after ``rst_n``, the
+       third after ``s_axi_aclk`` restarts); status and counters keep their
        values
+   * - ``s_axi_aresetn`` within three ``s_axi_aclk`` edges before a sweep
+       start or a frame start
+     - the write side or the resampler latches either all old or all reset
+       values, and a sweep start that meets the reset values is ignored
+       because ``ENABLE`` resets to 0
    * - a sweep completes in the cycle in which the resampler releases its bank
      - the release counts: the banks swap and the frame starts

@@ -462,9 +462,9 @@ taken as true. In each cycle in which the window holds the samples it needs:
 * else ``T_k < P[i+3]``: emit at ``j = i + 2``.
 * else advance ``i`` by 2 and emit nothing.
 
-An emit waits while the output FIFO has no free entry (see "Output FIFO"), and
-an advance never waits. On an emit, ``j`` is limited to ``N - 2``, then ``i``
-becomes ``j``, ``k`` advances and ``T`` advances by ``GRID_STEP``. Comparisons are signed 32-bit.
+An emit waits as "Output FIFO" describes, and an advance never waits. On an
+emit, ``j`` is limited to ``N - 2``, then ``i`` becomes ``j``, ``k`` advances
+and ``T`` advances by ``GRID_STEP``. Comparisons are signed 32-bit.
 The walk is registers, three comparators and a shift select, and it closes in
 one cycle. It advances at most two samples per cycle, so one output per cycle
 holds whenever each grid step spans at most two input samples.
@@ -538,7 +538,7 @@ needs:
   window fill;
 * a lead-in of one cycle for each two samples below ``T_0``;
 * ``L`` cycles of output, one per cycle while ``fft_ready`` allows;
-* the cycles in which the output FIFO is full.
+* the cycles in which an emit waits on the output FIFO.
 
 The values of ``S_0``, the largest ``GRID_OFFSET`` that keeps
 ``L = 1,024`` frames free of overruns and the tolerated ``fft_ready`` stall
@@ -601,8 +601,10 @@ with the pin, and it holds every ready low. A second two-flop
 everything the core or the write path reads: the held write address, data and
 strobes, the configuration registers and their clock gate, the clear requests
 and ``irq``. The pin therefore reaches those registers only at a ``clk_axi``
-edge, and every path from them into the core is timed. The three
-synchronizers are bypassed while ``test_mode`` is high.
+edge, and every path from them into the core is timed. The configuration
+registers take their reset values at the third ``s_axi_aclk`` edge after the
+pin falls, so a sweep start or frame start up to that edge latches the old
+values. The three synchronizers are bypassed while ``test_mode`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -617,8 +619,8 @@ synchronizers are bypassed while ``test_mode`` is high.
      - AXI domain: configuration registers, AXI handshake state; SRAM contents
      - 8 ``clk`` cycles
    * - ``s_axi_aresetn``
-     - AXI domain: configuration registers to their reset values, AXI
-       handshake state
+     - AXI domain: configuration registers to their reset values at the
+       third ``s_axi_aclk`` edge, AXI handshake state
      - the core, which finishes its sweep and frame with the configuration it
        latched
      - 4 ``s_axi_aclk`` edges
@@ -627,9 +629,11 @@ synchronizers are bypassed while ``test_mode`` is high.
 port is frozen and completes after the clock restarts. At power-up
 ``s_axi_aresetn`` must stay asserted for at least 4 ``s_axi_aclk`` edges after
 ``rst_n`` is released, so that the SoC's master sees clock edges during its own
-reset. No port accepts a transfer while the logic behind it is in reset:
-``fft_valid`` is low during ``rst_n``, and every AXI ready is low while the
-AXI domain is in reset.
+reset. The configuration is unknown until the third of those edges, 8 ``clk``
+cycles after the release, so the first sweep start must not be sampled before
+the ninth ``clk`` edge after ``rst_n`` rises. No port accepts a transfer
+while the logic behind it is in reset: ``fft_valid`` is low during ``rst_n``,
+and every AXI ready is low while the AXI domain is in reset.
 
 Modes and test
 --------------
