@@ -309,6 +309,23 @@ run did not reach that step.
      - 0 (main deck and extra rules, filled GDS); no antenna net
      - 127,380 logic cells; 5.29 m of wire
      - r14-release-1.2.rst
+   * - R15
+     - RTL of a1a0613 and R14's stage inputs (SDC comments apart): ``make
+       THREADS=8 fill`` in a fresh clone with build/ and HOME empty (from
+       cc8d071), ``make -k signoff`` at 279c9e1, then ``signoff run
+       --release``: release 1.3
+     - filled GDS, every database equal to R14's; sign-off SIGNOFF PASS, 31
+       checks with faults and record; release run SIGNOFF PASS, 31 checks,
+       release true; density
+       configuration drc OPEN, TM2.c only
+     - +0.374 (extracted); +0.149 with fill; +0.10 at global route
+     - 0
+     - +0.024 fast (capture, shift), +0.029 fast func, +0.110 slow; +0.027
+       with fill
+     - none
+     - 0 (main deck and extra rules, filled GDS); no antenna net
+     - 127,380 logic cells; 5.29 m of wire
+     - r15-release-1.3.rst
    * - T6
      - R11's placement, balance pads shared by the roots of one driver
      - repair at global route

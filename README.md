@@ -10,102 +10,85 @@ a uniform grid of the axis and streams it to the range FFT at one word per
 cycle. This repository ports the block from sky130 to IHP SG13G2 at 115 MHz;
 the sky130 build of the same RTL is kept as a synthesized reference at 100 MHz.
 
-![Final layout, release 1.2 (run R14)](runs/r14-final.png)
+![Final layout, release 1.3 (run R15)](runs/r15-final.png)
 
-**Release 1.2 is commit 61a1932.** Run R14 built it in a fresh clone with
-build/ and HOME empty, in one sitting at 8 threads: the stages from 6ac2065,
-whose stage inputs are 61a1932's, then `make -k signoff RECORD=1` at 61a1932,
-which also renews runs/signoff.csv from the new layout, and `signoff run
-signoff/mapusa_lin.toml --release` on the same build (runs/r14-release-1.2.rst).
-Sign-off ends SIGNOFF PASS with 30 checks, the faults check among them, and
-the release run ends SIGNOFF PASS with 31 checks and `release: true`. Setup is met by +0.374 ns at the slow
-corner and hold by +0.024 ns at the fast corner on the extracted layout, and
-by +0.149 ns and +0.027 ns with the fill's shapes in the extraction. The GDS
-is delivered filled. `make signoff` ends in one error, the views' nominal
-model check (listed in signoff/pending, see Open). The later commits b79cc54
-and bd9ecf1 record R14's stated model optimism and sign-off figures, and the
-commits after them the documents, none of them a stage input.
+**Release 1.3 is commit 279c9e1.** Run R15 built it in a fresh clone with
+build/ and HOME empty, at 8 threads: `make THREADS=8 fill`, then `make -k
+signoff` and `signoff run signoff/mapusa_lin.toml --release` on the same build
+(runs/r15-release-1.3.rst). Sign-off ends SIGNOFF PASS with 31 checks, the
+faults check and the record check among them, and the release run ends
+SIGNOFF PASS with 31 checks and `release: true`. Setup is met by +0.374 ns at the slow corner and hold by
++0.024 ns at the fast corner on the extracted layout, and by +0.149 ns and
++0.027 ns with the fill's shapes in the extraction. The GDS is delivered
+filled. `make signoff` ends in one error, the views' nominal model check
+(listed in signoff/pending, see Open).
 
-What changed since release 1.1:
-- The output FIFO and the walk's credit window are two words deeper (34), so a
-  frame at the largest `GRID_OFFSET` tolerates the stated `fft_ready` stall,
-  20 cycles at TAPS 2 and 18 at TAPS 4, where release 1.1 tolerated 18 and
-  16. The bench's stall and latency checks now
-  run on a frame with the largest lead-in (the `lead_in` case), where the
-  first word of a frame follows the last sample by 99 cycles.
-- The AXI reset reaches the configuration registers, their clock gate, the
-  write path, the clear requests and `irq` through a second synchronizer,
-  which asserts at a `clk_axi` edge two edges after the pin. In release 1.1
-  its fall could reach the 147 configuration bits on either side of an edge,
-  so a sweep or frame start could latch a mix of old and reset values. The
-  response and read registers still clear with the pin, and the readys fall
-  with it. The reset cone check (`make reset-cones`, in CI) holds the RTL
-  to this.
-- Every stage from synthesis on ran again. The streams of every earlier case
-  are unchanged. The north pins and four south pins (`rst_n`, `test_mode`,
-  `scan_out`, `scan_en`) sit 3.84 um further east (doc/integration.rst).
-- Documents: the frame latency (99 cycles, path of 12 + TAPS - 1 cycles from
-  the walk's emit decision to `fft_valid`), the walk's wait on the FIFO, the
-  TAPS 5 and 6 accuracy, and six points of the interface specification that
-  left the reader to guess.
+What changed since release 1.2:
+- Documents: the configuration registers take `s_axi_aresetn` at the third
+  `s_axi_aclk` edge after the pin, which the interface specification's table
+  of coinciding requests and the power-up rule now state; the walk's wait on
+  the output FIFO is given once, in the plan's section on the output FIFO.
+- The capture and shift SDCs' comments on the reset bypass. The constraints
+  are unchanged.
+- No RTL, bench or layout change. Every stage ran again from synthesis, and
+  R15's layout and figures equal R14's (runs/r15-release-1.3.rst).
 
 | release | commit | run | setup, slow | hold, fast | fill | record |
 |---|---|---|---|---|---|---|
+| 1.3 | 279c9e1 | R15 | +0.374 ns (+0.149 with fill) | +0.024 ns | yes | runs/r15-release-1.3.rst |
 | 1.2 | 61a1932 | R14 | +0.374 ns (+0.149 with fill) | +0.024 ns | yes | runs/r14-release-1.2.rst |
 | 1.1 | 5dd01a0 | R13 | +0.248 ns (+0.088 with fill) | +0.006 ns | yes | runs/r13-release-1.1.rst |
 | 1.0 | 58880c3 | R8 | +0.051 ns | +0.047 ns | no | runs/r8-clean-build.rst |
 
-Release 1.1 (commit 5dd01a0) was run R13, built by `make -k signoff` in a
-fresh clone and released by `signoff run --release`, both SIGNOFF PASS with
-the RTL of release 1.0. It added the density fill (Metal1 to TopMetal1 and
-Activ, sign-off on the filled GDS, the density rules in a configuration of
-their own), hand-off views held to a stated optimism per port group, SDC
-views read back, the walk's placement region and a layout that reaches its
-GDS in about 2 hours. Its figures: setup +0.248 ns at slow (+0.088 ns with
-fill), hold +0.006 ns at fast, insertion delay 2.325 to 2.644 ns at slow
-(2.678 ns with fill), IR drop 1.10 mV on VDD (runs/r13-release-1.1.rst).
+Release 1.2 (commit 61a1932, run R14) deepened the output FIFO and the walk's
+credit window to 34 words and gave the configuration its synchronous AXI
+reset. Its layout and figures are those of release 1.3.
 
-Release 1.0 (commit 58880c3) was run R8, built by `make -k signoff` in two
-sittings and released by `signoff run --release`, both SIGNOFF PASS with
-signoff/pending empty. Its figures: setup +0.051 ns at slow, hold +0.047 ns at
-fast, insertion delay 2.276 to 2.574 ns at slow with 0.298 ns of skew, IR drop
-0.954 mV on VDD, no fill.
+Release 1.1 (commit 5dd01a0, run R13) added the density fill, the hand-off
+views and the walk's placement region. Its figures: setup +0.248 ns at slow
+(+0.088 ns with fill), hold +0.006 ns at fast, insertion delay 2.325 to
+2.644 ns at slow (2.678 ns with fill), IR drop 1.10 mV on VDD.
 
-RTL freeze: the RTL was frozen at commit 6e47c86 and changed at a1a0613 for
-the two faults above. The 52% rule gives for R14's netlist the same core of
-2,948.16 x 1,474.20 um (4.346 mm2) and die of 2,978.88 x 1,489.32 um
-(4.437 mm2). Later RTL changes need a reason from a report, a review or a
-failing test.
+Release 1.0 (commit 58880c3, run R8) had no fill. Its figures: setup
++0.051 ns at slow, hold +0.047 ns at fast, insertion delay 2.276 to 2.574 ns
+at slow with 0.298 ns of skew, IR drop 0.954 mV on VDD. Its clock report read
+sign-off's SPEF, whose names for nets inside the hierarchy the database does
+not match, so its insertion delays may be up to 20 ps early.
+
+RTL freeze: the RTL was frozen at commit 6e47c86 and changed at a1a0613
+(release 1.2). The 52% rule gives for R15's netlist a core of 2,948.16 x
+1,474.20 um (4.346 mm2) and a die of 2,978.88 x 1,489.32 um (4.437 mm2).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures from run R14, release 1.2 (RTL of a1a0613), unless stated; run names
+Figures from run R15, release 1.3 (RTL of a1a0613), unless stated; run names
 as in runs/index.rst. Timing is sign-off's, on the extracted final layout;
 "with fill" is `make fill-timing`, on the same layout extracted with the
 fill's shapes as a grounded net.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 0.25 ns uncertainty | setup WNS +0.374 ns, func mode, slow corner (+0.149 with fill); +1.962 typ, +2.733 fast | R14 |
-| AXI clock | 57.5 MHz, divided from clk | met (sign-off slack check, every mode and corner) | R14 |
-| scan shift | 25 MHz, own mode | worst setup in shift mode +1.030 ns at slow | R14 |
-| hold | 50 ps uncertainty, every corner and mode | +0.024 ns at fast (capture and shift; func +0.029), +0.065 typ, +0.110 slow; with fill +0.027 at fast | R14 |
-| electrical | Liberty slew, capacitance and fanout limits | met at every corner (sign-off electrical check, 28 items) | R14 |
-| throughput | one output per cycle, frame_cycles 1,024 | 1,024 | R14 sign-off bench |
-| dropped sweeps, back-to-back with 64-cycle retrace | 0 | 0 at the largest grid offset | R14 sign-off bench |
-| fft_ready stall at the largest grid offset | as stated in the interface specification: 20 cycles (TAPS 2), 18 (TAPS 4) | 20 cycles tolerated, 21 discard the next sweep (errors run on the lead_in case); stall search 20 (TAPS 2) and 18 (TAPS 4, by hand) | R14 sign-off bench |
-| write-side latency | at most 28 cycles, pins to phase-axis write | 22 cycles by design; frame follows the last sample by 99 cycles at the largest offset | R14 sign-off bench |
-| size | about 130,000 logic cells (corrected from 31,000), at most 260,000 | 127,380 logic cells (sign-off size check) | R14 |
-| outline | 2:1 at 52% starting utilization | core 2,948.16 x 1,474.20 um, die 2,978.88 x 1,489.32 um (4.437 mm2, within the goal of 4.39 to 4.48 mm2); final utilization 0.556 | R14 |
-| pins | ADC west, FFT east, AXI north, clk south-west | held by scripts/check_floorplan.tcl; every pin shape inside the die | CI, R14 |
-| layers | Metal1 to TopMetal1 | routed on Metal2 to TopMetal1, fill on Metal1 to TopMetal1, nothing on TopMetal2 | R14 |
-| insertion delay, skew | at most 2.7 ns, 0.6 ns | clk 2.309 to 2.668 ns, skew 0.360 ns at slow; 1.026 to 1.190 ns at fast (every mode); with fill 2.349 to 2.696 ns, skew 0.347 ns at slow | R14 |
-| IR drop | 3% per rail | 1.79 mV (0.15%) on VDD, 0.93 mV (0.08%) on VSS, static (feed points at the assumed SoC TopMetal2 crossings) | R14 |
-| DRC, LVS | clean, no waiver | no DRC marker on the filled GDS (main deck and extra rules; SRAMs as black boxes); LVS clean | R14 |
-| density | the kit's density rules | every rule passes on the filled GDS but TM2.c (TopMetal2, the SoC's layer), the density configuration's one pending row: drc OPEN with that row alone. Filled: Activ 40.6%, Metal1 39.2%, Metal2 35.8%, Metal3 35.9%, Metal4 38.0%, Metal5 43.9%, TopMetal1 32.1% | R14 |
-| testbench on both netlists | bit-identical streams, sky130 and IHP | 12 runs, 51,987 words identical | R14 |
-| coverage | 90% lines and branches | 99.9% lines, 98.8% branches (sign-off coverage) | R14 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (sign-off mutants) | R14 |
+| core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 0.25 ns uncertainty | setup WNS +0.374 ns, func mode, slow corner (+0.149 with fill); +1.962 typ, +2.733 fast | R15 |
+| AXI clock | 57.5 MHz, divided from clk | met (sign-off slack check, every mode and corner) | R15 |
+| scan shift | 25 MHz, own mode | worst setup in shift mode +1.030 ns at slow | R15 |
+| hold | 50 ps uncertainty, every corner and mode | +0.024 ns at fast (capture and shift; func +0.029), +0.065 typ, +0.110 slow; with fill +0.027 at fast | R15 |
+| electrical | Liberty slew, capacitance and fanout limits | met at every corner (sign-off electrical check, 28 items) | R15 |
+| throughput | one output per cycle, frame_cycles 1,024 | 1,024 | R15 sign-off bench |
+| dropped sweeps, back-to-back with 64-cycle retrace | 0 | 0 at the largest grid offset | R15 sign-off bench |
+| fft_ready stall at the largest grid offset | as stated in the interface specification: 20 cycles (TAPS 2), 18 (TAPS 4) | 20 cycles tolerated, 21 discard the next sweep (errors run on the lead_in case); stall search 20 (TAPS 2); 18 at TAPS 4, by hand in the R14 session | R15 sign-off bench |
+| write-side latency | at most 28 cycles, pins to phase-axis write | 22 cycles by design; frame follows the last sample by 99 cycles at the largest offset | R15 sign-off bench |
+| size | about 130,000 logic cells (corrected from 31,000), at most 260,000 | 127,380 logic cells (sign-off size check) | R15 |
+| outline | 2:1 at 52% starting utilization | core 2,948.16 x 1,474.20 um, die 2,978.88 x 1,489.32 um (4.437 mm2, within the goal of 4.39 to 4.48 mm2); final utilization 0.556 | R15 |
+| pins | ADC west, FFT east, AXI north, clk south-west | held by scripts/check_floorplan.tcl; every pin shape inside the die | CI, R15 |
+| layers | Metal1 to TopMetal1 | routed on Metal2 to TopMetal1, fill on Metal1 to TopMetal1, nothing on TopMetal2 | R15 |
+| insertion delay, skew | at most 2.7 ns, 0.6 ns | clk 2.309 to 2.668 ns, skew 0.360 ns at slow; 1.026 to 1.190 ns at fast (every mode); with fill 2.349 to 2.696 ns, skew 0.347 ns at slow | R15 |
+| IR drop | 3% per rail | 1.79 mV (0.15%) on VDD, 0.93 mV (0.08%) on VSS, static (feed points at the assumed SoC TopMetal2 crossings) | R15 |
+| DRC, LVS | clean, no waiver | no DRC marker on the filled GDS (main deck and extra rules; SRAMs as black boxes); LVS clean | R15 |
+| density | the kit's density rules | every rule passes on the filled GDS but TM2.c (TopMetal2, the SoC's layer), the density configuration's one pending row: drc OPEN with that row alone. Filled: Activ 40.6%, Metal1 39.2%, Metal2 35.8%, Metal3 35.9%, Metal4 38.0%, Metal5 43.9%, TopMetal1 32.1% | R15 |
+| testbench on both netlists | bit-identical streams, sky130 and IHP | 12 runs, 51,987 words identical | R15 |
+| coverage | 90% lines and branches | 99.9% lines, 98.8% branches (sign-off coverage) | R15 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (sign-off mutants) | R15 |
 
 ## Status
 
@@ -113,71 +96,62 @@ Closed:
 - Specification (doc/plan.rst, doc/interface.rst), review record
   (doc/design_review.rst), bit-exact reference model (model/), port table
   (doc/port_table.rst) and integration notes (doc/integration.rst).
-- Full RTL at TAPS = 2, frozen at 6e47c86 and changed at a1a0613 for the
-  stall tolerance and the AXI reset; the testbench's twelve runs pass on it,
-  on the final IHP netlist and on the sky130 netlist, with identical streams.
+- Full RTL at TAPS = 2. The testbench's twelve runs pass on it, on the final
+  IHP netlist and on the sky130 netlist, with identical streams.
 - Stall tolerance: at the largest `GRID_OFFSET` a frame tolerates the stated
-  20 cycles of `fft_ready` low (18 at TAPS 4), measured on a frame whose own
-  lead-in is the largest. The errors run fails on release 1.1's RTL.
-- AXI reset: no register that the core or the write path reads sees
-  `s_axi_aresetn` between `clk_axi` edges. The reset cone check fails on
-  release 1.1's RTL with 14 sinks and passes on R14's.
-- Size: sign-off's size check passes at 127,380 of 260,000 cells. The cause of
-  the fourfold growth over the first estimate is given by unit in the plan's
-  section on size.
+  20 cycles of `fft_ready` low (18 at TAPS 4). The errors run stalls a frame
+  whose own lead-in is the largest (the `lead_in` case) and fails at 21.
+- AXI reset: `s_axi_aresetn` clears the response and read registers and the
+  readys with the pin, and everything the core or the write path reads at a
+  `clk_axi` edge. The reset cone check (`make reset-cones`, in CI) holds the
+  RTL to this and rejects two broken copies.
+- Size: sign-off's size check passes at 127,380 of 260,000 cells. The plan's
+  section on size gives the cells by unit.
 - Setup and hold: repair after global routing on layer capacitance fitted to
-  the kit's extraction (R4), then the ECO on the routed layout, which reads an
+  the kit's extraction, then the ECO on the routed layout, which reads an
   extraction made in a session of its own whose slack equals sign-off's to
   0.1 ps. Its repair step buffers SRAM outputs over their capacitance limit,
   reroutes what the ECO left partly routed, and fails the stage on any partly
   routed net.
-- The walk and the prefetch are placed in one region of 450 x 397 um under
-  bank 0 (runs/p4-p5-walk-region.rst), and the walk is no longer split across
-  the die. The routed layout has +0.374 ns of setup before the ECO
-  (release 1.0: -0.050 ns), above the 0.225 ns that the fill costs.
-- Build time: one antenna round after detailed routing and none in the ECO.
-  R14 reached its GDS 2 h 18 min after its make started and its filled GDS at
-  2 h 33 min (runs/r14-release-1.2.rst).
+- Placement: the walk and the prefetch sit in one region of 450 x 397 um
+  under bank 0 (runs/p4-p5-walk-region.rst). The routed layout has +0.374 ns
+  of setup before the ECO, above the 0.225 ns that the fill costs.
 - Fill: `make fill` fills the GDS, sign-off signs off the filled GDS, the
   density configuration runs the kit's density rules on it, and every mode is
   timed at slow and fast with the fill extracted (runs/r11-fill.rst,
-  runs/r11-fill-timing.rst, runs/r14-release-1.2.rst).
+  runs/r11-fill-timing.rst).
 - Views: `make views` builds the filled GDS, LEF, Liberty at three corners,
-  netlists, SPEF and SDC. Each SDC view is read back port group by port group
-  with endpoint counts, each nominal model is held to the optimism that
-  scripts/views/model_gap.tsv states (measured again on R14), and no port
+  each in a session of its own, netlists, SPEF and SDC. Each SDC view is read
+  back port group by port group with endpoint counts, each nominal model is
+  held to the optimism that scripts/views/model_gap.tsv states, and no port
   group misses with the model, the AXI outputs' hold at fast included
   (+0.048 ns).
 - sky130 reference sign-off without layout (run S1): 155,172 logic cells.
 - Design-review faults: sign-off's faults check plants eleven of them as RTL
-  patches (tests/faults/) and catches all eleven (R14).
-- Release 1.2 (commit 61a1932): `make signoff` of a clean checkout and
-  `signoff run signoff/mapusa_lin.toml --release` on it, both SIGNOFF PASS
-  (R14). Release 1.1 (commit 5dd01a0): R13. Release 1.0 (commit 58880c3): R8.
+  patches (tests/faults/) and catches all eleven.
+- Releases: each is a `make signoff` of a clean checkout and `signoff run
+  signoff/mapusa_lin.toml --release` on it, both SIGNOFF PASS: 1.3 (R15),
+  1.2 (R14), 1.1 (R13), 1.0 (R8).
 
 Open:
 - The views' nominal model check misses by 27 ps, so `make views` and with it
   `make signoff` end in that one error: without derates the slow model's AXI
   output hold is 0.077 ns more optimistic than the flat layout, against the
-  check's 0.05 ns (R11 to R13: 0.055 ns). On R11 the model's `s_axi_aclk`
-  edge was 0.04 ns early, and each arc keeps its longest delay, so a port
-  whose shortest path is much shorter shows too much hold slack (not measured
-  again on R14). It is listed in signoff/pending.
-  With the derates the group is pessimistic, and the stated figures hold
-  every group. The stated figures were measured with `VIEWS_TOLERANCE=0.08`
-  on the command line.
-- Setup at global route: the aim of holding the fill's cost from the repair
-  at global route on is not met there. With the fitted capacitance global
-  route reads +0.10 ns in R14 (R13: -0.016 ns), while the fill costs 0.225 ns
-  and the routed layout has +0.374 ns before the ECO. The fitted capacitance
-  overstated the `u_weights` Newton step by about 0.38 ns in R11
-  (runs/r11-build.rst); a trial of shared balance pads gained 0.022 ns and
-  was not taken (runs/t6-shared-pads.rst).
-- Build time: R14's `make signoff` ended 5 h 56 min after its first make
-  started, against the aim of 5 hours (R13: 5 h 2 min). Detailed routing took
-  78 minutes (R13: 59), and sign-off at 4 cores (2 h 36 min) and the density
-  configuration after it set the length, with the release run and the views
-  beside them (runs/r14-release-1.2.rst).
+  check's 0.05 ns. Each arc keeps its longest delay, so a port whose shortest
+  path is much shorter shows too much hold slack. It is listed in
+  signoff/pending. With the derates the group is pessimistic, and the stated
+  figures hold every group. The stated figures were measured with
+  `VIEWS_TOLERANCE=0.08` on the command line.
+- Setup at global route: the repair at global route does not hold the fill's
+  cost. With the fitted capacitance global route reads +0.10 ns, while the
+  fill costs 0.225 ns and the routed layout has +0.374 ns before the ECO. The
+  fitted capacitance overstated the `u_weights` Newton step by about 0.38 ns
+  (runs/r11-build.rst), and a trial of shared balance pads gained 0.022 ns
+  and was not taken (runs/t6-shared-pads.rst).
+- Build time: `make signoff` took 6 h 38 min from a clean checkout in R15,
+  against the aim of 5 hours. The layout reaches its filled GDS in about 2.5 hours,
+  and sign-off at 4 cores and the density configuration after it set the rest
+  (runs/r15-release-1.3.rst).
 - Density: the kit's global TopMetal2 rule (TM2.c, at least 25%) fails on the
   block, which leaves TopMetal2 to the SoC grid. It is the density
   configuration's one pending row (signoff/pending). Metal2 is filled to
@@ -187,15 +161,10 @@ Open:
   fill beside every wire, is kept as a bound (`make fill-bound`, not part of
   `make signoff`): it gives -1.2 ns of setup on R11 and fails.
 - Margins: clock insertion delay with fill is 2.696 ns at slow against the
-  2.7 ns limit (2.668 ns without fill; R13: 2.678 ns with fill), so 4 ps
-  remain. Hold at fast is +0.024 ns in capture and shift mode, from
-  `s_axi_rready` to `s_axi_rvalid` (R13: +0.006 ns), and +0.029 ns in func
-  mode. Timing of the block flat inside the SoC can read hold a few ps worse
-  than the block alone.
-- The clock report of release 1.0 read sign-off's SPEF, whose names for nets
-  inside the hierarchy the database does not match, so those nets went
-  without parasitics and the insertion delays of R8 may be up to 20 ps early.
-  The report now reads the project's extraction at slow and fast.
+  2.7 ns limit (2.668 ns without fill), so 4 ps remain. Hold at fast is
+  +0.024 ns in capture and shift mode, from `s_axi_rready` to `s_axi_rvalid`,
+  and +0.029 ns in func mode. Timing of the block flat inside the SoC can read
+  hold a few ps worse than the block alone.
 - The views' model check compares each Liberty model with the flat layout
   port group by port group, and a model written with the SDC's driving cells
   kept still passes it (tried once on R3), because the driver moves the ports
@@ -210,9 +179,10 @@ Open:
   `s_axi_aresetn` two `clk_axi` edges after the pin, while the readys fall
   with the pin. If a master kept AWVALID and WVALID high during its reset,
   which AXI forbids, the block could take a write in those two edges although
-  its readys are low. The write would act on every bit at one edge and be
-  reset two edges later, never as a mix. The reset cone check reads the RTL flattened by Yosys, not the final
-  netlist.
+  its readys are low. The write would act on every bit at one edge, and
+  the configuration would take its reset values at the third `s_axi_aclk`
+  edge after the pin, never a mix. The reset cone check
+  reads the RTL flattened by Yosys, not the final netlist.
 - TAPS 5 and 6 Lagrange constants are coarse. With full-scale measurement
   samples the output differs from exact Lagrange interpolation at the same
   `j` and `mu` by at most 3.5 output LSB (1/16 ADC LSB) at TAPS 5 and 5.0 at
